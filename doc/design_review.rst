@@ -1,0 +1,142 @@
+=========================
+Misima-SYNC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
+review of the plan followed. Each finding below gives the failing case, its severity, the change made (or the
+reason for none) and the testbench run or flow step that covers it. Runs are named as the testbench selects them
+(``+test=NAME``). A finding whose cover has not passed yet is listed under open items in the README and in
+``signoff/pending``.
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A frozen stage's SRAM output is replaced (next bundle, or X on an idle cycle) before the stage reads it, for
+       example a load two bundles ahead of a ``pinld`` that waits for samples.
+     - serious
+     - A frozen stage gives its macro no new access, and each wrapper holds the word read in a hold register
+       that the stage reads until it moves on (specification, The freeze).
+     - ``rate80`` (80 MS/s against the model), ``stall`` (``pinld`` waiting 1, 2 and 50 cycles behind a load),
+       macro models that drive X on idle and write cycles, run four-state in the simulator
+   * - R2
+     - Slot S1's vector reads and the store data bypass forwarding, so ``pinld`` then ``vstore`` stores the
+       previous vector and the correlation lag becomes 20 samples.
+     - serious
+     - Every vector operand, S1's and the store data included, is loaded through the forwarding multiplexers.
+     - ``directed`` (``pinld`` then ``vstore``, ``vsub`` then ``rmax`` in consecutive bundles), ``workload``
+       and the metric plateau of the ideal short preamble against the model
+   * - R3
+     - A restart after a program write runs the old program's branch and multiply in flight.
+     - serious
+     - A stop clears every valid bit and the pending branch, drops results in flight, and a restart fetches from
+       address 0.
+     - ``restart`` (stop swept over all 20 loop positions, first 30 reports of the new program)
+   * - R4
+     - A registered ``rpt_ready`` sends every word twice or loses one.
+     - serious
+     - ``rpt_ready`` drives the report register's load enable and the queue pop directly.
+     - ``report`` (``rpt_ready`` high, toggling and random, every word once)
+   * - R5
+     - Two report bundles in a row overfill a queue with one free entry, and a full sample queue blocks a
+       program packet forever while the core waits on the report path.
+     - serious
+     - The report freeze counts every word held; samples are dropped and counted after the queue has been full
+       for 64 cycles without a ``pinld``.
+     - ``report`` (``rpt_ready`` low for 10,000 cycles with samples at 80 MS/s and a program packet behind them,
+       back-to-back reports with one free entry)
+   * - R6
+     - The ports stay live for a cycle after reset is sampled, so words are lost and a report word is half sent.
+     - serious
+     - The registers of ``in_ready``, ``rpt_valid`` and ``rpt_trigger`` take ``rst_n`` directly.
+     - ``reset`` (reset of 1 and 5 cycles in mid-traffic with a report pending, words taken against words
+       processed, a transfer in the first cycle ``in_ready`` rises)
+   * - R7
+     - The bank-conflict compare after the forwarded modulo add and the freeze fan-out exceed the period.
+     - serious
+     - Load and store addresses are registered at the end of DE, and every freeze cause is registered state.
+     - ``directed`` (same-bank load and store with the address from the previous bundle), timing of the
+       clock-gate enables after placement (run record of the first placement)
+   * - R8
+     - Six macros do not fit the north row, and narrow channels leave rows without taps.
+     - serious
+     - Only the scratchpad sits on the north edge, as two facing pairs with 18 um channels; the program memory
+       pair sits in the south-west corner; short rows are blocked.
+     - ``signoff run --early`` on the placed design (taps) and the project's floorplan check
+   * - R9
+     - The locked cell limit of 100,000 is twice the requirement's size.
+     - serious
+     - No change. The limit is a ceiling, and the requirement of about 50,000 placed cells is held by the
+       project's own count in the README's table of targets.
+     - the synthesis record with the cell counts at 4 and 8 lanes
+   * - R10
+     - The lane rule can choose 2 lanes (90 MS/s) or 8 (no memory plan).
+     - minor
+     - ``LANES`` stays 4 unless 8 comes nearer 50,000 placed cells; a count above the estimate corrects the
+       planned size.
+     - the synthesis record at 4 and 8 lanes, and the throughput goal
+   * - R11
+     - The delay-line taps are an even number of vectors apart, so a store and a load in one bundle always
+       conflict and cost a cycle a vector.
+     - minor
+     - The kernels put them in different bundles.
+     - ``workload`` (bank-conflict freezes counted by ``stat #4``, must be 0, with at most 20 cycles a vector)
+   * - R12
+     - The one-cycle loop budget omitted the result select and was about 400 ps optimistic.
+     - minor
+     - The budget was rebuilt, and the loop keeps LVT cells through the Vt recovery.
+     - timing of the loop after synthesis and after placement (run records)
+
+Findings of the second review
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A reset of this block alone in the middle of a sample packet leaves the parser reading I/Q data as
+       headers, and nothing marks the next true header.
+     - serious
+     - The input port ``in_first`` marks every header word. The parser takes a word with ``in_first`` high as a
+       header and discards payload that no packet expects, so it resumes at the next header.
+     - ``reset`` (reset in the middle of a 64-word sample packet whose source goes on)
+   * - S2
+     - A full sample queue never lowers ``in_ready``, so an ordinary 64-word burst at 80 MS/s on average loses
+       most of its samples.
+     - serious
+     - ``in_ready`` falls while the core runs and the queue is full; samples are dropped only while the core is
+       stopped or after 64 cycles without a ``pinld``.
+     - ``rate80`` (64-word bursts, every report against the model)
+   * - S3
+     - In a bank conflict the store's access replaces the load's word on the macro output before EX2 reads it.
+     - serious
+     - The conflict load accesses the macro in the frozen cycle, and its word is captured into the bank's hold
+       register at the end of the store cycle, from which EX2 reads it.
+     - ``directed`` (same-bank load and store after a load), macro models with X after a write
+   * - S4
+     - Returning load data and the next bundle's ``pinld`` or ``spread`` meet at one write port with no defined
+       order.
+     - serious
+     - Returning load data is a requester of its own, after V3 and before the current bundle's slots, and the
+       collision sets status bit 0.
+     - ``directed`` (load then ``pinld`` to the same file, status flag reported), ``random``
+   * - S5
+     - The sample queue's contents after a stop and restart are undefined, which shifts every later vector.
+     - serious
+     - A stop empties the sample queue, and the report path keeps its completed words.
+     - ``restart`` (sample index in the reports of the new program)

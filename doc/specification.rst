@@ -1,0 +1,561 @@
+=======================
+Misima-SYNC specification
+=======================
+
+Misima-SYNC is the packet-detection and coarse-timing processor of one receive chain of the modem. It is a
+five-slot VLIW vector processor with three vector slots (V1, V2, V3) and two scalar slots (S1, S2), and it runs
+delay-and-correlate kernels such as the 802.11a short-preamble detector on a stream of complex samples. Samples and
+configuration arrive on one 64-bit stream on the west edge, and detection reports leave on a 64-bit stream with a
+start-of-packet trigger on the east edge. The block is hardened as one flat ASAP7 macro, ``misima_sync``, that
+runs at 900 MHz at the SS corner.
+
+The operation set follows Schuster et al., "Design of a Low Power Pre-Synchronization ASIP for Multimode SDR
+Terminals", sections 2.1 to 2.5. The ports and registers that you see from outside are listed in the interface
+description (Misima-SYNC interface). The reference model (``model/misima.py``) is bit-exact with this document at
+instruction level.
+
+Data formats
+============
+
+Samples and every arithmetic value are 16-bit two's complement numbers in Q1.15. A complex sample holds its real
+part in bits 15:0 and its imaginary part in bits 31:16. A vector holds ``LANES`` complex samples, lane ``i`` in bits
+``32i+31:32i``, so a vector is 128 bits wide at the planned four lanes. ``LANES`` may be 2, 4 or 8, and the block is
+built with 4.
+
+``sat(x)`` below clamps an integer to the range -32768 to 32767. Saturation is applied once, to the exact result.
+
+Architectural state
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Contents
+     - After reset
+     - After a restart
+   * - Vector register files 1, 2, 3
+     - four vectors each (``v1.0`` to ``v3.3``)
+     - undefined
+     - kept
+   * - Scalar register file
+     - sixteen 16-bit registers ``r0`` to ``r15``; ``r0`` always reads 0 and ignores writes
+     - undefined
+     - kept
+   * - Parameter registers
+     - sixteen 16-bit values ``p0`` to ``p15``, written by parameter packets
+     - 0
+     - kept
+   * - Scratchpad
+     - 256 vectors in two banks; the bank is address bit 0
+     - undefined
+     - kept
+   * - Program memory
+     - 256 bundles of 96 bits
+     - undefined
+     - kept
+   * - Sample queue
+     - up to ``4 * LANES`` samples waiting for ``pinld``
+     - empty
+     - emptied by the stop
+   * - Report path
+     - up to four 64-bit words waiting for ``rpt_ready``
+     - empty
+     - kept
+   * - Sample index
+     - 32-bit count of samples taken by ``pinld``
+     - 0
+     - 0
+   * - Status flags
+     - bit 0 write collision, bit 1 broadcast conflict, both sticky
+     - 0
+     - kept
+   * - Counters
+     - 16-bit saturating counts of dropped samples, skipped packets and bank-conflict freezes
+     - 0
+     - kept
+   * - Program counter
+     - next bundle address
+     - stopped
+     - 0
+
+Bundle encoding
+===============
+
+A bundle is 96 bits wide. Each slot has a fixed field, and an all-zero field is a no-operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Bits
+     - Fields (most significant first)
+   * - V1
+     - 16:0
+     - op[4:0], d[3:0], a[3:0], b[3:0]
+   * - V2
+     - 33:17
+     - op[4:0], d[3:0], a[3:0], b[3:0]
+   * - V3
+     - 47:34
+     - op[1:0], d[3:0], a[3:0], b[3:0]
+   * - S1
+     - 71:48
+     - op[4:0], f1[3:0], f2[3:0], f3[10:0]
+   * - S2
+     - 95:72
+     - op[4:0], f1[3:0], f2[3:0], f3[10:0]
+
+Bits 63:0 of a bundle are stored in the 256 x 64 program macro and bits 95:64 in the 256 x 32 macro.
+
+Vector register names
+---------------------
+
+A 4-bit vector field names file ``n`` and register ``m`` as ``4n + m``, so codes 4 to 15 are ``v1.0`` to
+``v3.3``. Codes 0 to 3 name no register. As a source they read the zero vector, and as a destination they write
+nothing.
+
+Each vector slot reads its own file through two local ports (slot V1 reads file 1, V2 file 2, V3 file 3). Every
+other vector read goes through the broadcast port of the file named. This includes a vector slot reading another
+slot's file and slot S1 reading a vector. Each broadcast port reads one register per bundle. When several readers
+name one file through its broadcast port, the port reads the register named by the first of them in the order
+V1 a, V1 b, V2 a, V2 b, V3 a, V3 b, S1, and every one of them receives that register. Status bit 1 is then set.
+Only fields that an operation reads count as readers.
+
+Vector slots V1 and V2
+----------------------
+
+Both slots run the same operations. Components are computed separately, real and imaginary, and ``n`` is the
+4-bit ``b`` field read as an unsigned number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Mnemonic
+     - Result in every lane ``i``
+   * - 0
+     - ``vnop``
+     - no write
+   * - 1
+     - ``vmov d, a``
+     - ``a[i]``
+   * - 2
+     - ``vadd d, a, b``
+     - ``sat(a[i] + b[i])``
+   * - 3
+     - ``vsub d, a, b``
+     - ``sat(a[i] - b[i])``
+   * - 4
+     - ``vasr d, a, #n``
+     - ``a[i] >> n``, arithmetic, no rounding
+   * - 5
+     - ``vlsl d, a, #n``
+     - ``sat(a[i] * 2^n)``
+   * - 6
+     - ``vand d, a, b``
+     - bitwise AND of the 32-bit lanes
+   * - 7
+     - ``vor d, a, b``
+     - bitwise OR
+   * - 8
+     - ``vxor d, a, b``
+     - bitwise exclusive OR
+   * - 9
+     - ``vcon d, a``
+     - real ``a[i].re``, imaginary ``sat(-a[i].im)``
+   * - 10
+     - ``vrot d, a, #n``
+     - ``a[(i + n) mod LANES]``
+   * - 11
+     - ``vtriang d, a, b``
+     - ``sat(a[0] + ... + a[i] + b[i])``, summed at full precision
+   * - 12
+     - ``vlevel d, a, #n``
+     - ``a[n mod LANES]``
+   * - 13
+     - ``vreal d, a``
+     - real ``a[i].re``, imaginary 0
+   * - 14
+     - ``vimag d, a``
+     - real ``a[i].im``, imaginary 0
+   * - 15 to 31
+     - reserved
+     - no write
+
+``vtriang`` and ``vlevel`` together keep a running sum across vectors. For a sum ``s`` of the values ``x``, the
+pair ``t = vlevel s, #LANES-1`` and ``s = vtriang x, t`` gives in each lane the sum up to that sample.
+
+Vector slot V3
+--------------
+
+V3 is the complex multiplier. With ``a = ar + j ai`` and ``b = br + j bi`` in one lane, the products are summed at
+full precision, 2^14 is added, and the sum is shifted right by 15 (arithmetic) and saturated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Mnemonic
+     - Real part
+     - Imaginary part
+   * - 0
+     - ``cnop``
+     - no write
+     -
+   * - 1
+     - ``vcml d, a, b``
+     - ``sat((ar*br - ai*bi + 2^14) >> 15)``
+     - ``sat((ar*bi + ai*br + 2^14) >> 15)``
+   * - 2
+     - ``vcmc d, a, b``
+     - ``sat((ar*br + ai*bi + 2^14) >> 15)``
+     - ``sat((ai*br - ar*bi + 2^14) >> 15)``
+   * - 3
+     - reserved
+     - no write
+     -
+
+``vcmc`` multiplies by the conjugate of ``b``. ``vcmc d, a, a`` gives the power ``|a|^2`` in the real part and
+exactly 0 in the imaginary part.
+
+Scalar slots S1 and S2
+----------------------
+
+Scalar operands ``rd``, ``rs`` and ``rt`` are 4-bit register numbers. Unless a row says otherwise, ``rd`` is
+``f1``, ``rs`` is ``f2``, ``rt`` is ``f3[10:7]``, ``imm`` is ``f3`` read as a signed 11-bit number, and ``k`` is
+``f3[3:0]`` read as an unsigned number. Comparisons are signed. Both slots run operations 0 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Mnemonic
+     - Result
+   * - 0
+     - ``nop``
+     - no write
+   * - 1
+     - ``add rd, rs, rt``
+     - ``sat(rs + rt)``
+   * - 2
+     - ``sub rd, rs, rt``
+     - ``sat(rs - rt)``
+   * - 3
+     - ``addi rd, rs, #imm``
+     - ``sat(rs + imm)``
+   * - 4
+     - ``and rd, rs, rt``
+     - bitwise AND
+   * - 5
+     - ``or rd, rs, rt``
+     - bitwise OR
+   * - 6
+     - ``xor rd, rs, rt``
+     - bitwise exclusive OR
+   * - 7
+     - ``lsl rd, rs, #k``
+     - ``rs`` shifted left by ``k``, zeros in, upper bits lost
+   * - 8
+     - ``asr rd, rs, #k``
+     - ``rs`` shifted right by ``k``, arithmetic
+   * - 9
+     - ``max rd, rs, rt``
+     - the larger
+   * - 10
+     - ``min rd, rs, rt``
+     - the smaller
+   * - 11
+     - ``par rd, #k``
+     - parameter register ``p[k]``
+   * - 12
+     - ``stat rd, #k``
+     - ``k`` = 0 status flags, 1 dropped samples, 2 skipped packets, 3 sample index bits 15:0, 4 bank-conflict
+       freezes, others 0
+   * - 13 to 15
+     - reserved
+     - no write
+
+Slot S1 adds branches, the store, vector evaluation, reports and the trigger. The vector source ``vs`` is ``f2``
+and is read through a broadcast port. The branch target is ``f3[7:0]``, and the compared registers are ``rs = f1``
+and ``rt = f2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Mnemonic
+     - Action
+   * - 16
+     - ``beq rs, rt, target``
+     - branch if equal
+   * - 17
+     - ``bne rs, rt, target``
+     - branch if not equal
+   * - 18
+     - ``blt rs, rt, target``
+     - branch if ``rs < rt``
+   * - 19
+     - ``bge rs, rt, target``
+     - branch if ``rs >= rt``
+   * - 20
+     - ``j target``
+     - branch always
+   * - 21
+     - ``vstore rs, vs``
+     - store ``vs`` at scratchpad address ``rs[7:0]``; here ``rs`` is ``f1``
+   * - 22
+     - ``rmax rd, vs``
+     - largest real part of the lanes
+   * - 23
+     - ``imax rd, vs``
+     - largest imaginary part
+   * - 24
+     - ``rgrep rd, vs, #lane``
+     - real part of lane ``f3[2:0] mod LANES``
+   * - 25
+     - ``igrep rd, vs, #lane``
+     - imaginary part of that lane
+   * - 26
+     - ``report rs, rt``
+     - push the report word (sample index, ``rs``, ``rt``); here ``rs`` is ``f2``
+   * - 27
+     - ``trig``
+     - pulse ``rpt_trigger`` for one cycle
+   * - 28 to 31
+     - reserved
+     - nothing
+
+Slot S2 adds modulo indexing, the load and the two vector generators. The vector destination ``vd`` is ``f1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Mnemonic
+     - Action
+   * - 16
+     - ``modi rd, rs, rt, #imm7``
+     - ``t = rs + imm7`` (``f3[6:0]``, signed); result ``t - rt`` if ``t >= rt``, ``t + rt`` if ``t < 0``,
+       else ``t``, computed in 17 bits and kept to 16
+   * - 17
+     - ``vload vd, rs``
+     - load the vector at scratchpad address ``rs[7:0]``
+   * - 18
+     - ``spread vd, rs, rt``
+     - every lane gets real part ``rs`` and imaginary part ``rt``
+   * - 19
+     - ``pinld vd``
+     - take the oldest ``LANES`` samples of the sample queue, the oldest into lane 0
+   * - 20 to 31
+     - reserved
+     - nothing
+
+The report word of ``report rs, rt`` holds the sample index in bits 63:32, ``rs`` in bits 31:16 and ``rt`` in bits
+15:0. The sample index counts the samples taken by ``pinld`` in earlier bundles since the last restart.
+
+Execution
+=========
+
+Latencies
+---------
+
+Bundles issue in order, one per cycle unless the core is frozen. Latencies are exposed to the program and are
+counted in issued bundles, so a stall never changes what a program computes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - First bundle that reads it
+   * - V1, V2, S1 and S2 results, ``spread`` and ``pinld``
+     - the next bundle
+   * - ``vload``
+     - two bundles after the load
+   * - V3 (complex multiply)
+     - three bundles after the multiply
+   * - ``vstore``
+     - a load in any later bundle; a load in the same bundle reads the old vector
+   * - parameter packets
+     - a ``par`` in a cycle after the write; a ``par`` in the cycle of the write reads the old value
+
+A bundle that reads a register before a result is due reads the old contents, and the reference model does the
+same. A taken branch is followed by its two delay slots, the two bundles after it, and then by the target. A
+branch in a delay slot is resolved in the same way, counted from its own position, so ``A: j X`` followed by
+``A+1: j Y`` executes ``A``, ``A+1``, ``A+2``, ``X``, ``Y``, ``Y+1`` and on.
+
+Write ports
+-----------
+
+Each vector register file takes one write a cycle. Writes that are due to one file in the same cycle are resolved
+by a fixed priority, oldest bundle first: a V3 result (issued two bundles earlier), then returning load data
+(issued one bundle earlier), then the current bundle's V1, V2 and S2 results in that order. The others are
+dropped, the winner is also the value forwarded, and status bit 0 is set. When S1 and S2 write the same scalar
+register, S2 wins and nothing is flagged.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - FE1
+     - next program counter selected and presented to the program memory
+   * - FE2
+     - program memory read, bundle register loaded
+   * - DE
+     - decode, register reads, every operand register loaded through the forwarding multiplexers, scratchpad
+       addresses registered
+   * - EX
+     - V1, V2, S1 and S2 execute; scratchpad accessed; branches resolved; results written and forwarded at the end
+   * - EX2
+     - load data returned, written and forwarded at the end
+   * - EX1 to EX3
+     - V3 multiply in three stages, written and forwarded at the end of EX3
+
+Every vector operand register, including those of slot S1 and the store data, is loaded through the forwarding
+multiplexers from the results written at the end of the current cycle. A taken branch selects the target in FE1
+while it is in EX, so the two bundles behind it in FE2 and DE are its delay slots. A multiply's operands are
+captured at the end of DE, and its result is written three cycles later, inside the five cycles that the kernels
+allow.
+
+The freeze
+----------
+
+One freeze signal stops every pipeline register and every operation in flight, the multiplier stages included.
+Every cause is computed from registered state:
+
+- ``pinld`` in EX while fewer than ``LANES`` samples are queued;
+- ``report`` in EX while the report path holds four words;
+- for one cycle, a ``vload`` and a ``vstore`` in EX on the same bank;
+- a configuration stop, while a program packet is written or the core is stopped.
+
+The freeze drives the enables of the clock gates, so a core that waits for samples has its clocks stopped. Side
+effects of a bundle (register writes, the store, the report push, the trigger, the sample pop) happen only at the
+end of its last EX cycle.
+
+A frozen stage gives its memory no new access. The wrapper of each memory captures the word read into a hold
+register in the first frozen cycle after the read, and the stage reads the hold register until it moves on. This
+covers the bundle in FE2 and load data in EX2, whatever the macro's output does on idle cycles.
+
+In a bank conflict the load accesses the macro in the frozen cycle and the store in the next cycle. The load's
+word is on the macro output during the store cycle, and it is captured into the bank's hold register at the end
+of that cycle, so the load reads the old word and EX2 reads it from the hold register.
+
+Stop, flush and restart
+-----------------------
+
+A program packet stops the core when its header is decoded. Every valid bit from FE1 to EX3 and any pending branch
+are cleared at that edge, so a bundle that has not finished EX has no effect, and a load or multiply in flight is
+dropped. The sample queue is emptied, so the first vector after a restart starts with the first sample that
+arrives after the stop. Completed words in the report path are kept. Register files, parameters and the scratchpad
+keep their contents. The payload is then written to the program memory. If the header's restart bit is set, the
+core fetches from address 0 after the last payload word, with the sample index cleared.
+Otherwise it stays stopped until a later program packet restarts it.
+
+Streams
+=======
+
+Input packets
+-------------
+
+The input stream carries packets. Each starts with a header word, marked by ``in_first`` high, and is followed by
+``length`` payload words with ``in_first`` low. A word is taken at a rising edge of ``clk`` where ``in_valid`` and
+``in_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 63:60
+     - kind: 1 samples, 2 program, 3 parameters, others unknown
+   * - 59
+     - restart (program packets)
+   * - 47:32
+     - length, payload words that follow
+   * - 7:0
+     - first address (program bundle or parameter number)
+   * - others
+     - reserved, ignored
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Payload word ``w``
+   * - samples
+     - two complex samples, the first in bits 31:0 (real 15:0, imaginary 31:16) and the second in bits 63:32
+   * - program
+     - words ``2j`` and ``2j+1`` give bits 63:0 and 95:64 (from word bits 31:0) of the bundle at ``address + j``,
+       wrapping at 256; an odd last word is ignored
+   * - parameters
+     - bits 15:0 go to parameter ``(address + w) mod 16``
+   * - unknown
+     - skipped by its length; the packet counts as skipped
+
+A word with ``in_first`` high always starts a new packet. If it arrives while payload is still expected, the
+earlier packet ends there and counts as skipped. A word with ``in_first`` low that no packet expects is discarded.
+After reset the parser therefore discards words until the next header, so a reset in the middle of a packet never
+makes payload look like a header.
+
+Sample flow control
+-------------------
+
+Sample words fill the sample queue, which holds ``4 * LANES`` samples. While the core runs and the queue has no
+room for another sample word, ``in_ready`` is taken low, so the source waits and no sample is lost. Samples are
+dropped and counted only in two cases, so that a configuration packet behind them always arrives:
+
+- the core is stopped;
+- the queue has stayed full for 64 cycles without a ``pinld`` taking samples, which happens while the core waits on
+  a full report path.
+
+In the second case the input keeps ``in_ready`` high and discards sample words that find the queue full until the
+next ``pinld`` takes samples. Configuration packets are never held off except behind a sample word that waits.
+
+Report stream
+-------------
+
+``report`` pushes a word into the report path, which holds up to four words, the one on ``rpt_data`` included.
+``rpt_valid`` and ``rpt_data`` come from the report register. A word is transferred at a rising edge where
+``rpt_valid`` and ``rpt_ready`` are high, and the register loads the next word at that same edge. ``rpt_ready``
+acts on the register's load enable and on the pop of the queue without a register in between, so a receiver that
+holds ``rpt_ready`` high takes one word a cycle and every word exactly once.
+
+``trig`` pulses ``rpt_trigger`` for one cycle, one cycle after the bundle leaves EX, whatever ``rpt_ready`` does.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, and it resets the whole block, which has one clock domain. The
+registers of ``in_ready``, ``rpt_valid`` and ``rpt_trigger`` take ``rst_n`` directly, so these outputs are low from
+the first rising edge that samples ``rst_n`` low until one cycle after the internal reset ends. The rest of the
+block takes ``rst_n`` through one register. A word taken at the first edge that samples ``rst_n`` low is
+discarded. A word in the report register is lost. After reset the core is stopped, the program memory is
+undefined, and the first program packet with its restart bit set starts it.
+
+Clocking and test
+=================
+
+``clk`` is the only clock. Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper) serve each
+vector register entry, each slot's operand registers, each multiplier stage, each scalar register and the queue
+entries. Each gate's test enable is ``scan_en``, so every register shifts in scan mode. Scan uses mux-D scan flops
+in eight chains whose lengths differ by at most one, stitched by placement. The SRAM macros are outside the
+chains.
+
+Corner cases
+============
+
+The following rules settle cases that the sections above leave open. The reference model follows them.
+
+- ``stat`` reads the flags and counters as left by earlier bundles. The broadcast conflict, the bank-conflict
+  freeze and the sample taken by ``pinld`` of its own bundle are not yet seen.
+- Readers that name the same register through one broadcast port do not conflict, and no flag is set.
+- ``vload`` with a destination code of 0 to 3 still accesses the scratchpad and still counts a bank conflict.
+  ``pinld`` with such a destination still takes its samples.
+- A program packet cut short by a new header keeps the bundles already written, does not restart the core, and
+  counts as skipped. A cut packet counts once.
+- Samples emptied from the queue by a stop are not counted as dropped.
+- ``modi`` tests ``t >= rt`` first, which matters when ``rt`` is 0 or negative.
