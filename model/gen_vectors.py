@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Misima-SYNC test vector generator"""
+
+import argparse
+import collections
+import importlib.util
+import math
+import os
+import random
+import sys
+
+import numpy
+
+MODEL = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(MODEL)
+CASES = os.path.join(ROOT, "tests", "cases")
+VECTORS = os.path.join(ROOT, "tests", "vectors")
+sys.path.insert(0, MODEL)
+
+# Keep bytecode caches out of the model and case folders
+sys.dont_write_bytecode = True
+
+import asm  # noqa: E402
+import misima  # noqa: E402
+
+LANES = 4
+LOOP_LIMIT = 20
+THRESHOLD = 16384
+FREE_RUN_BUNDLES = 2000
+CHECK_FILL = 0x5EED
+
+# Short training sequence, IEEE Std 802.11a clause 17.3.3 (PLCP preamble),
+# subcarriers -26 to 26, scaled by sqrt(13/6) and multiplied by (1+j)
+SHORT_TRAINING = (0, 0, 1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0,
+                  0, 0, 0, 0, -1, 0, 0, 0, -1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 0, 0)
+
+
+class GenerationError(Exception):
+    pass
+
+
+def short_symbol():
+    spectrum = numpy.zeros(64, dtype=complex)
+    for index, sign in enumerate(SHORT_TRAINING):
+        spectrum[(index - 26) % 64] = math.sqrt(13.0 / 6.0) * sign * (1 + 1j)
+    period = numpy.fft.ifft(spectrum)[:16] * 64
+    return period / math.sqrt(numpy.mean(numpy.abs(period) ** 2))
+
+
+def gaussian_pair(rng):
+    radius = math.sqrt(-2.0 * math.log(1.0 - rng.random()))
+    angle = 2.0 * math.pi * rng.random()
+    return radius * math.cos(angle), radius * math.sin(angle)
+
+
+# Noise and preambles; a preamble is ten periods at the given RMS level and phase
+def preamble_stream(layout, noise_rms, seed, frequency_offset):
+    rng = random.Random(seed)
+    symbol = short_symbol()
+    values = []
+    for kind, first, second in layout:
+        if kind == "noise":
+            for _ in range(first):
+                real, imag = gaussian_pair(rng)
+                values.append(complex(real, imag) * noise_rms / math.sqrt(2.0))
+        else:
+            for n in range(160):
+                phase = second + 2.0 * math.pi * frequency_offset * n
+                values.append(symbol[n % 16] * first * complex(math.cos(phase), math.sin(phase)))
+    samples = [(int(round(value.real)), int(round(value.imag))) for value in values]
+    if any(abs(part) > 32767 for sample in samples for part in sample):
+        raise GenerationError("a sample does not fit 16 bits")
+    return samples
+
+
+def detector_samples():
+    layout = [("noise", 600, 0), ("preamble", 4000, 0.3), ("noise", 1100, 0), ("preamble", 2500, 1.7),
+              ("noise", 1100, 0), ("preamble", 1500, -2.2), ("noise", 720, 0)]
+    return preamble_stream(layout, 300, 1, 0.002)
+
+
+def plateau_samples():
+    layout = [("noise", 200, 0), ("preamble", 4000, 0.0), ("noise", 200, 0)]
+    return preamble_stream(layout, 300, 2, 0.0)
+
+
+def random_samples(vectors, seed):
+    rng = random.Random(seed)
+    return [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)) for _ in range(vectors * LANES)]
+
+
+def directed_samples():
+    x0 = [(32767, -32768), (-32768, 32767), (12345, -23456), (-1, 1)]
+    x1 = [(1, -1), (-32768, -32768), (16384, 16384), (-16384, 3)]
+    x2 = [(32767, -32768), (32767, -32768), (-32768, 32767), (-32768, 100)]
+    a = [(-32768, -32768), (1, -1), (3, -3), (12345, -23456)]
+    b = [(-32768, -32768), (16384, 0), (16384, 0), (-32768, 32767)]
+    x5 = [(111, 222), (333, 444), (555, 666), (777, 888)]
+    return x0 + x1 + x2 + x0 + x1 + a + b + x5
+
+
+# Metric of the detector computed directly from its definition
+def detector_reference(samples, threshold):
+    def multiply(a, b, conjugate):
+        return misima.complex_multiply(a, b, conjugate)
+
+    def delayed(n):
+        return samples[n] if n >= 0 else (0, 0)
+
+    correlation = [multiply(delayed(n), delayed(n - 16), True) for n in range(len(samples))]
+    energy = [multiply(delayed(n), delayed(n), True)[0] for n in range(len(samples))]
+    quarter = threshold >> 2
+    metric = []
+    for n in range(len(samples)):
+        window = correlation[max(0, n - 15):n + 1]
+        real = sum(value[0] for value in window)
+        imag = sum(value[1] for value in window)
+        power = sum(energy[max(0, n - 31):n + 1])
+        if max(abs(real), abs(imag), power) > 32767:
+            raise GenerationError("the windowed sums saturate at sample %d" % n)
+        squared = multiply((real, imag), (real, imag), True)[0]
+        power_squared = multiply((power, 0), (power, 0), True)[0]
+        metric.append((squared, multiply((power_squared, 0), (quarter, 0), False)[0]))
+    return metric
+
+
+def check_plateau_reports(core, samples, threshold):
+    metric = detector_reference(samples, threshold)
+    reports = core.reports
+    position = 0
+    for vector in range(core.vectors_taken - 1):
+        squared, scaled = metric[LANES * vector + LANES - 1]
+        word = ((LANES * (vector + 2)) << 32) | ((squared & 0xFFFF) << 16) | (scaled & 0xFFFF)
+        while position < len(reports) and reports[position] != word:
+            position += 1
+        if position == len(reports):
+            raise GenerationError("no metric report for vector %d matches the reference" % vector)
+        position += 1
+    return core.vectors_taken - 1
+
+
+def load_random_generator():
+    spec = importlib.util.spec_from_file_location("random_bundles", os.path.join(CASES, "random_bundles.py"))
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def case_list():
+    random_bundles = load_random_generator()
+    cases = [
+        dict(name="detector", source="detector.s", parameters=[THRESHOLD], samples=detector_samples(),
+             throughput=True, flags=0),
+        dict(name="detector_plateau", source="detector_plateau.s", parameters=[THRESHOLD],
+             samples=plateau_samples(), plateau=True, flags=0),
+    ]
+    for seed in (1, 2, 3):
+        text, parameters = random_bundles.generate(seed)
+        cases.append(dict(name="random_%d" % seed, text=text, parameters=parameters, samples=[]))
+    cases += [
+        dict(name="directed", source="directed.s", parameters=[1000 * k - 7000 for k in range(16)],
+             samples=directed_samples(), flags=3),
+        dict(name="stall", source="stall.s", samples=random_samples(8, 11), flags=0),
+        dict(name="restart_old", source="restart_old.s", samples=[], free_running=True, flags=0),
+        dict(name="restart_new", source="restart_new.s", samples=[], flags=0),
+        dict(name="reports_burst", source="reports_burst.s", samples=random_samples(16, 12), flags=0),
+    ]
+    return cases
+
+
+def run_case(words, free_running, fill=None):
+    budget = FREE_RUN_BUNDLES if free_running else 1000000
+    core = misima.run_stream(words, LANES, fill=fill, max_bundles=budget)
+    if core.limit_reached != bool(free_running):
+        raise GenerationError("the program %s" % ("ended" if free_running else "never waited or ended"))
+    return core
+
+
+def steady_loop(core):
+    gaps = collections.Counter(b - a for a, b in zip(core.pinld_steps, core.pinld_steps[1:]))
+    if not gaps:
+        raise GenerationError("too few vectors to measure the loop")
+    return gaps.most_common(1)[0][0], (core.pinld_steps[-1] - core.pinld_steps[0]) / (len(core.pinld_steps) - 1)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def generate_case(case):
+    name = case["name"]
+    if "text" in case:
+        bundles = asm.assemble_text(case["text"], name=name)
+    else:
+        bundles = asm.assemble_file(os.path.join(CASES, case["source"]))
+    parameters = misima.parameter_packet(case["parameters"]) if case.get("parameters") else []
+    program = misima.program_packet(bundles)
+    samples = misima.sample_packets(case["samples"]) if case["samples"] else []
+    words = parameters + program + samples
+
+    # Run, then run again from other undefined contents to show the program sets what it reads
+    core = run_case(words, case.get("free_running"))
+    other = run_case(words, case.get("free_running"), fill=CHECK_FILL)
+    if (other.reports, other.triggers) != (core.reports, core.triggers):
+        raise GenerationError("the reports depend on state that reset leaves undefined")
+
+    # Collisions and broadcast conflicts only where the case means them
+    if "flags" in case and core.flags != case["flags"]:
+        raise GenerationError("status flags %d, the program means %d" % (core.flags, case["flags"]))
+
+    loop = 0
+    notes = []
+    if case.get("throughput"):
+        loop, mean = steady_loop(core)
+        if loop > LOOP_LIMIT:
+            raise GenerationError("the loop takes %d bundles a vector, over %d" % (loop, LOOP_LIMIT))
+        if core.conflicts:
+            raise GenerationError("%d bank-conflict freezes in the kernel" % core.conflicts)
+        notes.append("%d bundles a vector, %.3f with events" % (loop, mean))
+    if case.get("plateau"):
+        checked = check_plateau_reports(core, case["samples"], case["parameters"][0])
+        notes.append("metric of %d vectors matches the reference" % checked)
+
+    # Write the files
+    stem = os.path.join(VECTORS, name)
+    if parameters:
+        write_lines(stem + ".param.hex", [misima.format_stream_word(word) for word in parameters])
+    elif os.path.exists(stem + ".param.hex"):
+        os.remove(stem + ".param.hex")
+    write_lines(stem + ".prog.hex", [misima.format_stream_word(word) for word in program])
+    write_lines(stem + ".samples.hex", [misima.format_stream_word(word) for word in samples])
+    write_lines(stem + ".expect.hex", ["%016x" % report for report in core.reports])
+    vectors = core.report_vectors[-1] if core.reports else 0
+    info = [len(program), len(parameters), len(samples), len(core.reports), core.triggers, vectors, loop, 0]
+    write_lines(stem + ".info.hex", ["%08x" % value for value in info])
+    return core, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test vectors of every case.")
+    parser.parse_args()
+    os.makedirs(VECTORS, exist_ok=True)
+
+    try:
+        cases = case_list()
+
+        # Check the detector metric on the detection input as well
+        words = misima.parameter_packet([THRESHOLD])
+        words += misima.program_packet(asm.assemble_file(os.path.join(CASES, "detector.s"), ["PLATEAU"]))
+        words += misima.sample_packets(cases[0]["samples"])
+        checked = check_plateau_reports(run_case(words, False), cases[0]["samples"], THRESHOLD)
+        print("detector metric of %d vectors matches the reference" % checked)
+
+        for case in cases:
+            core, notes = generate_case(case)
+            print("%s: %d bundles run, %d vectors, %d reports, %d triggers%s"
+                  % (case["name"], core.step_count, core.vectors_taken, len(core.reports), core.triggers,
+                     "".join(", " + note for note in notes)))
+    except (GenerationError, misima.ModelError, asm.AsmError, RuntimeError) as error:
+        print("error: %s" % error, file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

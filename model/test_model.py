@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+"""Reference model self-test"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import asm  # noqa: E402
+import misima  # noqa: E402
+
+failures = []
+
+
+def check(name, got, expected):
+    if got == expected:
+        print("  %-44s ok" % name)
+    else:
+        print("  %-44s FAILED: got %r, expected %r" % (name, got, expected))
+        failures.append(name)
+
+
+def run(source, samples=(), parameters=None, lanes=4, words=None):
+    stream = misima.parameter_packet(parameters) if parameters else []
+    stream += misima.program_packet(asm.assemble_text(source))
+    if samples:
+        stream += misima.sample_packets(list(samples))
+    stream += words or []
+    return misima.run_stream(stream, lanes, max_bundles=10000)
+
+
+def fields(core):
+    return [(misima.to_signed(word >> 16), misima.to_signed(word)) for word in core.reports]
+
+
+END = """
+        j .
+        nop
+        nop
+"""
+
+
+def test_complex_multiply():
+    print("complex multiply")
+    a = [(-32768, -32768), (1, 0), (-1, 0), (3, 0)]
+    b = [(-32768, -32768), (16384, 0), (16384, 0), (-16384, 0)]
+    source = """
+        pinld v3.0
+        pinld v3.1
+        vcml v3.2, v3.0, v3.1
+        vcmc v3.3, v3.0, v3.1
+        nop
+        rgrep r1, v3.2, #0
+        igrep r2, v3.2, #0
+        rgrep r3, v3.3, #0
+        igrep r4, v3.3, #0
+        report r1, r2
+        report r3, r4
+        rgrep r1, v3.2, #1
+        rgrep r2, v3.2, #2
+        rgrep r3, v3.2, #3
+        report r1, r2
+        report r3, r0
+    """ + END
+    got = fields(run(source, a + b))
+
+    # -32768 * -32768 twice gives 2^31 in the imaginary sum, saturated
+    check("vcml -32768 squared", got[0], (0, 32767))
+    check("vcmc -32768 squared", got[1], (32767, 0))
+
+    # 0.5, -0.5 and -1.5 LSB round half up to 1, 0 and -1
+    check("ties round half up", got[2], (1, 0))
+    check("tie at -1.5 rounds to -1", got[3], (-1, 0))
+
+
+def test_running_sum():
+    print("vtriang and vlevel")
+    x = [(32767, -32768), (32767, -32768), (-32768, 32767), (-32768, 100)]
+    y = [(1, -1), (-32768, -32768), (16384, 16384), (-16384, 3)]
+    source = """
+        pinld v1.0
+        pinld v1.1
+        vtriang v1.2, v1.0, v1.1
+        vlevel v1.3, v1.0, #6
+        rgrep r1, v1.2, #1
+        rgrep r2, v1.2, #2
+        igrep r3, v1.2, #2
+        rgrep r4, v1.3, #3
+        report r1, r2
+        report r3, r4
+    """ + END
+    got = fields(run(source, x + y))
+
+    # Lane 1 real is 32767 + 32767 - 32768, lane 2 imaginary -32768 - 32768 + 32767 + 16384
+    check("vtriang at full precision, then saturated", got[0], (32766, 32767))
+    check("vtriang imaginary, vlevel lane 6 mod 4", got[1], (-16385, -32768))
+
+
+def test_modi():
+    print("modi")
+    source = """
+        addi r1, r0, #14          | addi r2, r0, #16
+        addi r3, r0, #2           | addi r4, r0, #1
+        lsl r4, r4, #15
+        modi r5, r1, r2, #3
+        modi r6, r3, r2, #-5
+        modi r7, r1, r2, #1
+        modi r8, r4, r2, #-64
+        report r5, r6
+        report r7, r8
+    """ + END
+    got = fields(run(source))
+    check("wrap up and down", got[0], (1, 13))
+
+    # -32768 - 64 + 16 kept to 16 bits
+    check("no wrap, and a 17-bit sum kept to 16", got[1], (15, 32720))
+
+
+def test_branches():
+    print("branches")
+    source = """
+        addi r1, r0, #0
+        j x                       | addi r1, r1, #1
+        j y                       | addi r1, r1, #2
+        addi r1, r1, #4
+        addi r1, r1, #8
+    x:  addi r1, r1, #16
+        addi r1, r1, #32
+    y:  addi r1, r1, #64
+        bne r1, r1, y             | addi r1, r1, #128
+        blt r0, r1, z             | addi r2, r0, #1
+        addi r2, r2, #2
+        addi r2, r2, #4
+        addi r2, r2, #8
+    z:  report r1, r2
+    """ + END
+    got = fields(run(source))
+
+    # A, A+1, A+2, X, Y, Y+1 then a taken blt after a not-taken bne
+    check("branch in a delay slot", got[0], (1 + 2 + 4 + 16 + 64 + 128, 1 + 2 + 4))
+
+
+def test_write_priority():
+    print("write ports and broadcast")
+    source = """
+        addi r1, r0, #100         | addi r2, r0, #7
+        spread v1.0, r1, r1
+        spread v1.1, r2, r2       | vstore r0, v1.0
+        spread v1.2, r0, r0
+        spread v1.3, r0, r0       | vstore r2, v1.1
+        vcml v1.2, v1.0, v1.0     | stat r3, #0
+        vload v1.3, r2            | vmov v2.0, v1.1
+        vadd v1.1, v1.0, v1.0
+        igrep r4, v1.2, #0        | stat r5, #0
+        rgrep r6, v1.3, #0
+        report r3, r5
+        report r4, r6
+        rgrep r7, v1.1, #0
+        report r7, r0
+        V2: vmov v2.1, v1.1       | V3: vcml v3.2, v1.0, v1.0  | S1: addi r8, r0, #1 | S2: addi r8, r0, #2
+        stat r9, #0
+        report r8, r9
+    """ + END
+    got = fields(run(source))
+
+    # The multiply, (0, 1) from 100+100j squared, wins over the load of 7 and the vadd
+    check("status before and after a collision", got[0], (0, 1))
+    check("multiply wins, load dropped", got[1], (1, 0))
+    check("V1 dropped in the same cycle", got[2], (7, 0))
+    check("S2 wins on a scalar, broadcast flag set", got[3], (2, 3))
+
+
+def test_scratchpad_and_index():
+    print("scratchpad, sample index and stat")
+    source = """
+        addi r1, r0, #4           | addi r2, r0, #6
+        pinld v1.0
+        vstore r1, v1.0           | pinld v2.0
+        vstore r1, v2.0           | vload v1.1, r1
+        vstore r2, v2.0           | vload v1.2, r1
+        stat r3, #4
+        rgrep r4, v1.1, #0
+        rgrep r5, v1.2, #0        | stat r6, #3
+        report r3, r4
+        report r5, r6
+    """ + END
+    samples = [(10, 0)] * 4 + [(20, 0)] * 4
+    core = run(source, samples)
+    got = fields(core)
+    check("load reads the old word, one freeze", got[0], (2, 10))
+    check("load after store, index of two vectors", got[1], (20, 8))
+    check("report word carries the sample index", core.reports[0] >> 32, 8)
+
+
+def test_parser():
+    print("packet parser")
+    source = """
+        par r1, #3
+        par r2, #4
+        stat r3, #2
+        report r1, r2
+        report r3, r0
+    """ + END
+    unknown = [(1, (7 << 60) | (2 << 32)), (0, 0x1234), (0, 0x5678)]
+    stray = [(0, 0xDEAD)]
+    cut = [(1, misima.header(misima.KIND_PARAMETERS, 3, 4)), (0, 0x1111)]
+    parameters = [(1, misima.header(misima.KIND_PARAMETERS, 2, 2)), (0, 0xAAAA), (0, 0x2222)]
+    stream = unknown + stray + cut + parameters + misima.program_packet(asm.assemble_text(source))
+    core = misima.run_stream(stream)
+    got = fields(core)
+    check("parameter writes, also from a cut packet", got[0], (0x2222, 0x1111))
+    check("unknown and cut packets counted", got[1], (2, 0))
+
+
+def test_lanes():
+    print("lanes")
+    source = """
+        pinld v1.0
+        vrot v1.1, v1.0, #3
+        rgrep r1, v1.1, #0
+        rgrep r2, v1.1, #1
+        report r1, r2
+    """ + END
+    got = fields(run(source, [(1, 0), (2, 0)], lanes=2))
+    check("vrot at two lanes", got[0], (2, 1))
+
+
+def main():
+    for test in (test_complex_multiply, test_running_sum, test_modi, test_branches, test_write_priority,
+                 test_scratchpad_and_index, test_parser, test_lanes):
+        try:
+            test()
+        except (misima.ModelError, asm.AsmError, IndexError) as error:
+            print("  %s raised %s" % (test.__name__, error))
+            failures.append(test.__name__)
+    if failures:
+        print("%d checks failed" % len(failures))
+        return 1
+    print("all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
