@@ -1,0 +1,251 @@
+# Floorplan
+
+source $::env(FLOW)/load.tcl
+open_stage synth
+read_constraints $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::dbu)} }
+
+# Measure the netlist as it will be after the scan swap
+set twin_of [dict create {*}$scan_twins]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    if {[regexp {^([^_]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix] && [dict exists $twin_of $base]} {
+        set master [[ord::get_db] findMaster [dict get $twin_of $base]$suffix]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Size the core for the starting utilization around the keep-out
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $site] ne "NULL"} {
+        set row_site [$lib findSite $site]
+    }
+}
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+set keepout_area [expr {$keepout_width * $keepout_height}]
+set free_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {sqrt(($free_area + $keepout_area) / $aspect_ratio)}]
+set height [expr {round($height / $row_height) * $row_height}]
+set width [expr {round($aspect_ratio * $height / $site_width) * $site_width}]
+set start_utilization [expr {($cell_area + $macro_area) / ($width * $height - $keepout_area)}]
+puts [format "floorplan: cells %.1f um2 (scan flops), macros %.1f um2, %d macros" $cell_area $macro_area [llength $macros]]
+puts [format "floorplan: core %.3f x %.3f um, %.1f um2 free of the keep-out, utilization %.2f%%" \
+    $width $height [expr {$width * $height - $keepout_area}] [expr {100 * $start_utilization}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Find the macros by master and path
+proc macros_of {master} {
+    set found {}
+    foreach inst $::macros {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return $found
+}
+proc place {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-40s %-18s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
+}
+
+set scratch [macros_of fakeram7_128x64]
+set program_low [macros_of fakeram_256x64]
+set program_high [macros_of fakeram7_256x32]
+if {[llength $scratch] != 4 || [llength $program_low] != 1 || [llength $program_high] != 1} {
+    error "expected four scratchpad macros and one of each program macro, found [llength $macros] macros"
+}
+
+# Scratchpad banks along the north edge, each pair facing its channel
+set scratch_master [[ord::get_db] findMaster fakeram7_128x64]
+set scratch_width [expr {[$scratch_master getWidth] / double($dbu)}]
+set scratch_height [expr {[$scratch_master getHeight] / double($dbu)}]
+set bank_width [expr {2 * $scratch_width + $channel_width}]
+set scratch_y [expr {$height - $scratch_height}]
+foreach entry $scratch {
+    lassign $entry name inst
+    if {![regexp {bank[_]?(\d)} $name -> bank] || ![regexp {(low|high)} $name -> half]} {
+        error "cannot tell bank and half of scratchpad macro $name"
+    }
+    set x [expr {$bank * $bank_width}]
+    if {$half eq "low"} {
+        place $inst $x $scratch_y MY
+    } else {
+        place $inst [expr {$x + $scratch_width + $channel_width}] $scratch_y R0
+    }
+}
+set bank_east [expr {2 * $bank_width}]
+if {$bank_east > $width - $keepout_width} {
+    error [format "the scratchpad banks end at %.2f um, past the keep-out at %.2f um" $bank_east [expr {$width - $keepout_width}]]
+}
+
+# Program memory pair in the south-west corner, face to face
+set program_inst [lindex $program_low 0 1]
+set program_width [expr {[[$program_inst getMaster] getWidth] / double($dbu)}]
+place $program_inst 0 0 MY
+set program_high_inst [lindex $program_high 0 1]
+place $program_high_inst [expr {$program_width + $channel_width}] 0 R0
+set program_east [expr {$program_width + $channel_width + [[$program_high_inst getMaster] getWidth] / double($dbu)}]
+set program_top [expr {[[$program_inst getMaster] getHeight] / double($dbu)}]
+
+# Block the keep-out for cells and for M1 to M7
+set keepout_x [expr {$width - $keepout_width}]
+set keepout_y [expr {$height - $keepout_height}]
+create_blockage -region [list $keepout_x $keepout_y $width $height]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [um $keepout_x] [um $keepout_y] [um $width] [um $height]
+}
+
+# Block the sliver between the east bank and the keep-out
+create_blockage -region [list $bank_east $scratch_y $keepout_x $height]
+
+# Trim rows out of the keep-out and the sliver, so that no rail runs there
+proc trim_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= [um $y1] || [$box yMax] <= [um $y0] || [$box xMax] <= [um $x0] || [$box xMin] >= [um $x1]} {
+            continue
+        }
+        set site [$row getSite]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set step [$site getWidth]
+        set xmin [$box xMin]
+        set xmax [$box xMax]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {([um $x0] - $xmin) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $xmin $y $orient HORIZONTAL $west_sites $step
+        }
+        set east_start [expr {$xmin + int(ceil(([um $x1] - $xmin) / double($step))) * $step}]
+        set east_sites [expr {($xmax - $east_start) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+trim_rows $keepout_x $keepout_y $width $height
+trim_rows $bank_east $scratch_y $keepout_x $height
+
+# Cut rows round the macros, drop short ones, and tap the rest
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Place pins along one edge in bus order, clear of the M5 straps on the south edge
+proc strap_clear {x} {
+    lassign [lrange $::straps 0 4] layer strap_width spacing pitch offset
+    set position [expr {fmod($x - $offset, $pitch)}]
+    if {$position < 0} {
+        set position [expr {$position + $pitch}]
+    }
+    foreach start [list 0.0 [expr {$strap_width + $spacing}] $pitch] {
+        if {abs($position - ($start + $strap_width / 2)) < $strap_width / 2 + 0.1} {
+            return 0
+        }
+    }
+    return 1
+}
+proc place_edge_pins {names side from to pitch} {
+    set layer [dict get $::pin_layers $side]
+    set track 0.048
+    set span [expr {($to - $from)}]
+    set needed [expr {([llength $names] - 1) * $pitch}]
+    if {$needed > $span} {
+        error [format "%d pins on the %s edge need %.2f um, only %.2f um are free" [llength $names] $side $needed $span]
+    }
+    set position [expr {$from + ($span - $needed) / 2}]
+    foreach name $names {
+        set along [expr {0.012 + round(($position - 0.012) / $track) * $track}]
+        if {$side eq "south"} {
+            while {![strap_clear $along]} {
+                set along [expr {$along + $track}]
+            }
+            place_pin -pin_name $name -layer $layer -location [list $along 0] -pin_size {0.024 0.3} -force_to_die_boundary
+        } elseif {$side eq "west"} {
+            place_pin -pin_name $name -layer $layer -location [list 0 $along] -pin_size {0.3 0.024} -force_to_die_boundary
+        } else {
+            place_pin -pin_name $name -layer $layer -location [list $::width $along] -pin_size {0.3 0.024} -force_to_die_boundary
+        }
+        set position [expr {$position + $pitch}]
+    }
+}
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+# West stream between the program memory and the scratchpad
+set west_from [expr {$program_top + $macro_halo}]
+set west_to [expr {$scratch_y - $macro_halo}]
+place_edge_pins [concat in_valid in_first in_ready [bus in_data 64]] west $west_from $west_to $pin_pitch
+
+# East report stream below the keep-out
+place_edge_pins [concat rpt_valid rpt_trigger rpt_ready [bus rpt_data 64]] east $macro_halo [expr {$keepout_y - $macro_halo}] $pin_pitch
+
+# South test and clock pins
+set middle [expr {$width / 2}]
+place_edge_pins {clk rst_n} south [expr {$middle - 1}] [expr {$middle + 1}] $south_pin_pitch
+place_edge_pins scan_en south [expr {$middle - 4}] [expr {$middle - 4}] $south_pin_pitch
+set scan_span [expr {7 * $south_pin_pitch}]
+set scan_in_east [expr {$middle - 8}]
+if {$scan_in_east - $scan_span < $program_east} {
+    error "scan_in pins would lie over the program memory"
+}
+place_edge_pins [bus scan_in 8] south [expr {$scan_in_east - $scan_span}] $scan_in_east $south_pin_pitch
+place_edge_pins [bus scan_out 8] south [expr {$middle + 8}] [expr {$middle + 8 + $scan_span}] $south_pin_pitch
+
+# Check the macros: legal places and orientations, no overlap
+set core [$block getCoreArea]
+set faults 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+        puts "illegal macro: $name is [$inst getOrient], not R0 or MY"
+        incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "illegal macro: $name lies outside the core"
+        incr faults
+    }
+    if {[$box xMax] > [um $keepout_x] && [$box yMax] > [um $keepout_y]} {
+        puts "illegal macro: $name reaches into the keep-out"
+        incr faults
+    }
+    foreach other $macros {
+        if {$other eq $inst} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            puts "illegal macro: $name overlaps [$other getName]"
+            incr faults
+        }
+    }
+}
+if {$faults > 0} {
+    error "$faults macro faults"
+}
+
+save_stage 2_floorplan

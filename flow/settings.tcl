@@ -1,0 +1,47 @@
+# Flow settings
+
+# Kit
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+set utilization 0.54
+set aspect_ratio 1.5
+set keepout_width 40.0
+set keepout_height 30.0
+set channel_width 18.4
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 25.0
+
+# Pins
+set pin_layers {west M4 east M4 south M5}
+set pin_pitch 0.48
+set south_pin_pitch 2.0
+
+# Power grid: layer width spacing pitch offset
+set straps {
+    M5 0.120 0.072 5.4 0.300
+    M6 0.288 0.096 5.4 0.513
+    M7 0.544 4.856 10.8 1.000
+    M8 1.600 2.400 8.0 1.000
+    M9 1.600 2.400 8.0 2.000
+}
+set via_cut_pitch {M6 0.08 M8 0.114}
+
+# Scan
+set scan_chains 8
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_column_width 4.0
+
+# Placement
+set place_density 0.62
+set routability_driven 1
+set buffer_cell BUFx4_ASAP7_75t_R
+set max_fanout 32

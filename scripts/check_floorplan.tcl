@@ -1,0 +1,393 @@
+# Floorplan and scan check
+
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+
+set failures 0
+proc fail {message} {
+    puts "FAIL $message"
+    incr ::failures
+}
+proc pass {message} {
+    puts "ok   $message"
+}
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $message
+    } else {
+        fail $message
+    }
+}
+
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+
+# Flow settings against the targets
+check {abs($utilization - 0.54) < 1e-6} "starting utilization is set to 54%"
+check {abs($aspect_ratio - 1.5) < 1e-6} "aspect ratio is set to 1.5"
+check {$keepout_width == 40.0 && $keepout_height == 30.0} "keep-out is set to 40 x 30 um"
+check {$scan_chains == 8} "eight scan chains are set"
+proc layer_number {name} {
+    regexp {^M(\d)$} $name -> number
+    return $number
+}
+foreach {kind range} [list signal $signal_layers clock $clock_layers] {
+    lassign [split $range -] low high
+    check {[layer_number $low] >= 1 && [layer_number $high] <= 7} "$kind routing stays on M1 to M7 ($range)"
+}
+
+# Area of a cell, with flops counted as their scan twins
+set twin_of [dict create {*}$scan_twins]
+proc cell_area {master} {
+    if {[regexp {^([^_]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix] && [dict exists $::twin_of $base]} {
+        set master [[ord::get_db] findMaster [dict get $::twin_of $base]$suffix]
+    }
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+
+# Starting utilization of the floorplan, before any buffer was added
+read_def $::env(START_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+        set area [expr {$area + [cell_area [$inst getMaster]]}]
+    }
+}
+set start [expr {$area / ($width * $height - $keepout_width * $keepout_height)}]
+check {abs($start - 0.54) < 0.015} [format "starting utilization %.1f%% is near 54%%" [expr {100 * $start}]]
+
+# The placed design
+odb::dbChip_destroy [[ord::get_db] getChip]
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+puts [format "die %.3f x %.3f um" $width $height]
+check {abs($width / $height - 1.5) < 0.01} [format "outline ratio %.3f is 1.5" [expr {$width / $height}]]
+
+proc um {value} { expr {round($value * $::dbu)} }
+proc overlaps {box x0 y0 x1 y1} {
+    expr {[$box xMin] < [um $x1] && [$box xMax] > [um $x0] && [$box yMin] < [um $y1] && [$box yMax] > [um $y0]}
+}
+proc covers {box x0 y0 x1 y1} {
+    expr {[$box xMin] <= [um $x0] && [$box xMax] >= [um $x1] && [$box yMin] <= [um $y0] && [$box yMax] >= [um $y1]}
+}
+
+# Every cell placed
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+check {$unplaced == 0} "every instance is placed ($unplaced not)"
+
+# Keep-out: no cell, no row, blocked for cells and for M1 to M7
+set keepout [list [expr {$width - $keepout_width}] [expr {$height - $keepout_height}] $width $height]
+set inside 0
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] {*}$keepout]} {
+        incr inside
+    }
+}
+check {$inside == 0} "no instance in the keep-out ($inside found)"
+set rows 0
+foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] {*}$keepout]} {
+        incr rows
+    }
+}
+check {$rows == 0} "no row in the keep-out ($rows found)"
+set blocked 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers [$blockage getBBox] {*}$keepout]} {
+        set blocked 1
+    }
+}
+check {$blocked} "a placement blockage covers the keep-out"
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq $layer && [covers [$obstruction getBBox] {*}$keepout]} {
+            set blocked 1
+        }
+    }
+    check {$blocked} "$layer is blocked over the keep-out"
+}
+set wires 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set layers [list [[$shape getBlockVia] getBottomLayer] [[$shape getBlockVia] getTopLayer]]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            foreach layer $layers {
+                if {[layer_number [$layer getName]] <= 7 && [overlaps $shape {*}$keepout]} {
+                    incr wires
+                }
+            }
+        }
+    }
+}
+check {$wires == 0} "no supply wire on M1 to M7 in the keep-out ($wires found)"
+
+# Rows: none shorter than the tap rule allows
+set short 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < [um $row_min_width]} {
+        incr short
+    }
+}
+check {$short == 0} "no row is shorter than $row_min_width um ($short found)"
+
+# Macros in their places: orientation, edges, channels
+proc macros_of {master} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc x0 {inst} { expr {[[$inst getBBox] xMin] / double($::dbu)} }
+proc x1 {inst} { expr {[[$inst getBBox] xMax] / double($::dbu)} }
+proc y0 {inst} { expr {[[$inst getBBox] yMin] / double($::dbu)} }
+proc y1 {inst} { expr {[[$inst getBBox] yMax] / double($::dbu)} }
+proc near {a b} { expr {abs($a - $b) < 0.01} }
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        check {[$inst getOrient] in {R0 MY}} "[$inst getName] is [$inst getOrient], R0 or MY keeps its pin edge upright"
+        check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "[$inst getName] is fixed"
+    }
+}
+check {[llength $macros] == 6} "six macros ([llength $macros])"
+
+set scratch [macros_of fakeram7_128x64]
+check {[llength $scratch] == 4} "four scratchpad macros"
+set banks {}
+foreach inst $scratch {
+    set name [$inst getName]
+    if {![regexp {bank[_]?(\d)} $name -> bank] || ![regexp {(low|high)} $name -> half]} {
+        fail "cannot tell bank and half of $name"
+        continue
+    }
+    dict set banks $bank $half $inst
+    check {[near [y1 $inst] $height]} "$name is flush with the north edge"
+    check {[x1 $inst] <= [lindex $keepout 0] + 0.001} "$name lies west of the keep-out"
+    set wanted [expr {$half eq "low" ? "MY" : "R0"}]
+    check {[$inst getOrient] eq $wanted} "$name ($half half) is $wanted"
+}
+set bank_east 0
+dict for {bank halves} $banks {
+    if {![dict exists $halves low] || ![dict exists $halves high]} {
+        fail "bank $bank lacks a half"
+        continue
+    }
+    set low [dict get $halves low]
+    set high [dict get $halves high]
+    set channel [expr {[x0 $high] - [x1 $low]}]
+    check {$channel >= 16.0 && $channel <= 20.0} [format "bank %s halves face a %.2f um channel" $bank $channel]
+    set bank_east [expr {max($bank_east, [x1 $high])}]
+}
+check {[near [x0 [dict get $banks 0 low]] 0]} "bank 0 is flush with the west edge"
+
+set program_low [lindex [macros_of fakeram_256x64] 0]
+set program_high [lindex [macros_of fakeram7_256x32] 0]
+check {[$program_low getOrient] eq "MY" && [near [x0 $program_low] 0] && [near [y0 $program_low] 0]} \
+    "program memory bits 63:0 is MY in the south-west corner"
+set channel [expr {[x0 $program_high] - [x1 $program_low]}]
+check {[$program_high getOrient] eq "R0" && [near [y0 $program_high] 0] && $channel >= 16.0 && $channel <= 20.0} \
+    [format "program memory bits 95:64 is R0 and faces a %.2f um channel" $channel]
+
+foreach inst $macros {
+    foreach other $macros {
+        if {$other ne $inst && [overlaps [$other getBBox] [x0 $inst] [y0 $inst] [x1 $inst] [y1 $inst]]} {
+            fail "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# The sliver between the east bank and the keep-out
+set sliver [list $bank_east [y0 [dict get $banks 0 low]] [lindex $keepout 0] $height]
+set blocked 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers [$blockage getBBox] {*}$sliver]} {
+        set blocked 1
+    }
+}
+check {[lindex $sliver 2] - [lindex $sliver 0] < 0.01 || $blocked} "the sliver beside the keep-out is blocked for cells"
+
+# Pins on their sides and layers, in bus order
+proc pin_place {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        return {}
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+            return [list [[$box getTechLayer] getName] $x $y]
+        }
+    }
+    return {}
+}
+proc side_of {x y} {
+    if {$x < 0.5} { return west }
+    if {$x > $::width - 0.5} { return east }
+    if {$y < 0.5} { return south }
+    if {$y > $::height - 0.5} { return north }
+    return inside
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+set misplaced 0
+foreach name $ports {
+    set place [pin_place $name]
+    if {$place eq ""} {
+        fail "$name has no pin"
+        continue
+    }
+    lassign $place layer x y
+    switch -glob -- $name {
+        in_* { set wanted {west M4} }
+        rpt_* { set wanted {east M4} }
+        default { set wanted {south M5} }
+    }
+    if {[list [side_of $x $y] $layer] ne $wanted} {
+        puts "  $name is on the [side_of $x $y] edge on $layer"
+        incr misplaced
+    }
+    if {[string match scan_in* $name] && $x >= $width / 2} {
+        puts "  $name is not in the west half"
+        incr misplaced
+    }
+    if {[string match scan_out* $name] && $x <= $width / 2} {
+        puts "  $name is not in the east half"
+        incr misplaced
+    }
+    if {$name in {clk rst_n} && abs($x - $width / 2) > 0.05 * $width} {
+        puts "  $name is not at the middle of the south edge"
+        incr misplaced
+    }
+}
+check {$misplaced == 0} "[llength $ports] pins on their sides and layers ($misplaced misplaced)"
+foreach {bus along} {in_data 2 rpt_data 2 scan_in 1 scan_out 1} {
+    set positions {}
+    for {set bit 0} {[pin_place "$bus\[$bit\]"] ne ""} {incr bit} {
+        lappend positions [lindex [pin_place "$bus\[$bit\]"] $along]
+    }
+    check {[llength $positions] > 0 && $positions eq [lsort -real -increasing $positions]} "$bus pins are in bus order"
+}
+
+# Scan chains, traced through buffers from scan_in to scan_out
+proc loads_of {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+proc next_scan_input {net depth} {
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+        if {$depth < 8 && [regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [next_scan_input [$output getNet] [expr {$depth + 1}]]
+                    if {$found ne ""} {
+                        return $found
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+proc reaches_port {net name depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    if {$depth >= 8} {
+        return 0
+    }
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $name [expr {$depth + 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+    }
+}
+set lengths {}
+set visited [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] drives nothing"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    while {[set input [next_scan_input $net 0]] ne ""} {
+        set inst [$input getInst]
+        if {[dict exists $visited [$inst getName]]} {
+            fail "chain $chain runs into [$inst getName] a second time"
+            break
+        }
+        dict set visited [$inst getName] $chain
+        incr length
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    lappend lengths $length
+    check {$net ne "NULL" && [reaches_port $net "scan_out\[$chain\]" 0]} "chain $chain runs from scan_in\[$chain\] through $length flops to scan_out\[$chain\]"
+}
+if {[llength $lengths] == $scan_chains} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    check {$spread <= 1} "chain lengths differ by at most one ($lengths)"
+}
+check {[dict size $visited] == $flops} "every one of $flops scan flops is in a chain ([dict size $visited])"
+
+if {$failures > 0} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: passed"
