@@ -51,7 +51,8 @@
       "+test=report",
       "+test=reset",
       "+test=stream"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/misima.py",

@@ -559,3 +559,58 @@ The following rules settle cases that the sections above leave open. The referen
   counts as skipped. A cut packet counts once.
 - Samples emptied from the queue by a stop are not counted as dropped.
 - ``modi`` tests ``t >= rt`` first, which matters when ``rt`` is 0 or negative.
+- The bundle in EX in the cycle in which a program header is decoded completes. Every later bundle is flushed,
+  and the valid bits are cleared at the next edge.
+- The status flags and the bank-conflict counter change only at edges where the core is not frozen. A collision
+  between a V3 result and load data sets bit 0 even when no bundle is in EX. The counter counts only while the
+  core runs.
+- The sample index always grows by ``LANES``, so its low bits are 0.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Fetch
+     - ``fetch``
+     - program counter, branch target, program memory wrappers with their hold registers
+   * - Decode
+     - ``decode``
+     - bundle register, slot decode, freeze, issue and write-back control, status flags and counters
+   * - Vector register files
+     - ``vector_regfile`` (3)
+     - four entries, two local reads, one broadcast read, one write
+   * - Operand network
+     - ``operand_net``
+     - broadcast buses, forwarding multiplexers, operand registers of all slots
+   * - Vector ALU
+     - ``vector_alu`` (2)
+     - V1 and V2 operations
+   * - Complex multiplier
+     - ``complex_mul``
+     - four complex products in three stages (partial products, sum and rounding, saturation)
+   * - Scalar register file
+     - ``scalar_regfile``
+     - sixteen registers, four reads, two writes
+   * - Scalar slots
+     - ``scalar_unit`` (2)
+     - ALU, comparator, branch, modulo index, peak extraction, vector generation
+   * - Scratchpad
+     - ``scratchpad``
+     - two banks, bank select, conflict sequence, hold registers
+   * - Input stream
+     - ``stream_in``
+     - input register, packet parser, sample queue, program and parameter writes, counters
+   * - Report stream
+     - ``report_out``
+     - report path and trigger
+   * - Clock gate
+     - ``clock_gate``
+     - wrapper of ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``
+
+The bundle register sits in ``decode`` rather than ``fetch`` so that the broadcast-port choice, predecoded in
+FE2, is registered beside it.

@@ -1,0 +1,65 @@
+# Misima-SYNC build and test
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -e -c
+PYTHON ?= python3
+SIM_THREADS ?= 4
+SIM := build/sim
+TESTS := workload rate80 random directed stall restart report reset stream
+
+include tools/sim.mk
+
+.PHONY: test ci vectors vectors-check model-test sim-list sim sim-fourstate function flow-ci early \
+	signoff clean
+
+test: ci
+
+# Reference model and generated vectors
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+vectors-check: vectors
+	git diff --exit-code -- tests/vectors
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Testbench in the project's own simulators
+sim-list:
+	@mkdir -p $(SIM)
+	grep -v -E '^\s*(#|$$)' rtl/files.f > $(SIM)/files.f
+	ls tb/macros/*.sv >> $(SIM)/files.f
+	echo $(ICG_MODEL) >> $(SIM)/files.f
+	echo tb/misima_sync_tb.sv >> $(SIM)/files.f
+
+sim: sim-list
+	$(call sim_build_verilator,$(SIM)/files.f,$(SIM))
+	@failed=0; for test in $(TESTS); do \
+		echo "run $$test"; \
+		$(call sim_run_verilator,$(SIM),+test=$$test) > $(SIM)/$$test.log 2>&1 || true; \
+		tail -1 $(SIM)/$$test.log | grep -q '^BENCH PASS' && echo "  pass" || { echo "  FAIL"; failed=1; }; \
+	done; exit $$failed
+
+# Four-state run: no control output is unknown after reset
+sim-fourstate: sim-list
+	@failed=0; for test in $(TESTS); do \
+		echo "four-state run $$test"; \
+		$(call sim_run_poppy,$(SIM)/files.f,+test=$$test,1) > $(SIM)/$$test.fourstate.log 2>&1 || true; \
+		tail -1 $(SIM)/$$test.fourstate.log | grep -q '^BENCH PASS' && echo "  pass" || { echo "  FAIL"; failed=1; }; \
+	done; exit $$failed
+
+# Sign-off checks of function: lock, design, bench and mutants
+function:
+	signoff run signoff/misima_sync.toml --only lock,design,bench,mutants
+
+# Layout flow through placement, equivalence and the floorplan check
+flow-ci:
+	$(MAKE) -C flow ci
+
+early:
+	$(MAKE) -C flow signoff-early
+
+ci: model-test vectors-check function flow-ci early
+
+clean:
+	rm -rf build/sim
