@@ -504,16 +504,20 @@ makes payload look like a header.
 Sample flow control
 -------------------
 
-Sample words fill the sample queue, which holds ``4 * LANES`` samples. While the core runs and the queue has no
-room for another sample word, ``in_ready`` is taken low, so the source waits and no sample is lost. Samples are
-dropped and counted only in two cases, so that a configuration packet behind them always arrives:
+Sample words fill the sample queue, which holds ``4 * LANES`` samples. The input register holds two words taken
+straight from the ports. While the core runs, a sample word that finds the queue full waits at the head of the
+input register, and ``in_ready`` is taken low once one more word is held behind it. The source then waits, and no
+sample is lost. The waiting word enters the queue at the edge after a ``pinld`` frees room. Samples are dropped and
+counted only in two cases, so that a configuration packet behind them always arrives:
 
 - the core is stopped;
 - the queue has stayed full for 64 cycles without a ``pinld`` taking samples, which happens while the core waits on
   a full report path.
 
-In the second case the input keeps ``in_ready`` high and discards sample words that find the queue full until the
-next ``pinld`` takes samples. Configuration packets are never held off except behind a sample word that waits.
+The 64 cycles count edges in a row at which the core runs, the queue is full and nothing is taken from it. In the
+second case the input keeps ``in_ready`` high and discards sample words that find the queue full until the next
+``pinld`` takes samples or a program header arrives. Configuration packets are never held off except behind a
+sample word that waits. The dropped and skipped counts are updated one edge after the word is processed.
 
 Report stream
 -------------
@@ -556,7 +560,13 @@ The following rules settle cases that the sections above leave open. The referen
 - ``vload`` with a destination code of 0 to 3 still accesses the scratchpad and still counts a bank conflict.
   ``pinld`` with such a destination still takes its samples.
 - A program packet cut short by a new header keeps the bundles already written, does not restart the core, and
-  counts as skipped. A cut packet counts once.
+  counts as skipped. An unknown packet counts once, at its header, and a header that cuts a known packet counts
+  once more, so an unknown header that cuts a known packet adds 2.
+- The core stops one edge after the program header is decoded. A ``pinld`` that completes at the edge that
+  decodes the header still takes its samples, and the queue is emptied after it. The restart comes in the cycle
+  after the last bundle is written. A program header decoded in the cycle right after a restart cancels it.
+- A push into a full report path never happens, because the report freeze prevents it. ``rpt_data`` has no reset
+  and is undefined until the first word, while ``rpt_valid`` is low.
 - Samples emptied from the queue by a stop are not counted as dropped.
 - ``modi`` tests ``t >= rt`` first, which matters when ``rt`` is 0 or negative.
 - The bundle in EX in the cycle in which a program header is decoded completes. Every later bundle is flushed,

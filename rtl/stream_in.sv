@@ -29,6 +29,7 @@ module stream_in #(
   localparam int QUEUE_WORDS = 2 * LANES;
   localparam int VECTOR_WORDS = LANES / 2;
   localparam int WORD_COUNT_BITS = SAMPLE_COUNT_BITS - 1;
+  localparam int POSITION_BITS = WORD_COUNT_BITS - 1;
   localparam int DROP_DELAY = 64;
 
   typedef enum logic [1:0] {
@@ -70,7 +71,8 @@ module stream_in #(
   // Sample queue
   logic [QUEUE_WORDS*64-1:0]  queue_bus;
   logic [WORD_COUNT_BITS-1:0] queue_words;
-  logic [WORD_COUNT_BITS-1:0] write_position;
+  logic [POSITION_BITS-1:0]   write_position;
+  logic [1:0]                 read_vector;
   logic                       queue_full;
   logic                       vector_pop;
   logic                       sample_word;
@@ -81,6 +83,8 @@ module stream_in #(
   logic                       drop_mode;
 
   // Counters
+  logic            dropped_step;
+  logic [1:0]      skipped_delayed;
   logic [16:0]     dropped_sum;
   logic [16:0]     skipped_sum;
 
@@ -161,7 +165,8 @@ module stream_in #(
     end
   end
 
-  // Compute ready from both outcomes first, so that in_valid passes one gate
+  // Compute ready from both outcomes first, so that in_valid passes one gate.
+  // The raw rst_n clears it too, so no word is taken while the internal reset is on.
   always_ff @(posedge clk) begin
     if (!rst_n || reset) begin
       in_ready <= 1'b0;
@@ -274,47 +279,36 @@ module stream_in #(
     assign parameters[16*index +: 16] = value;
   end
 
-  // Sample queue, oldest word at position 0, shifted by one vector on a pop
+  // Sample queue, a ring of words read one vector at a time
   assign vector_pop = sample_pop && (queue_words >= WORD_COUNT_BITS'(VECTOR_WORDS));
-  assign write_position = vector_pop ? queue_words - WORD_COUNT_BITS'(VECTOR_WORDS) : queue_words;
+  assign write_position = POSITION_BITS'(read_vector * VECTOR_WORDS) + POSITION_BITS'(queue_words);
 
   for (genvar position = 0; position < QUEUE_WORDS; position++) begin : g_queue
-    logic        write_here;
-    logic        shift_here;
-    logic [63:0] next_word;
     logic        gated_clock;
     logic [63:0] word;
 
-    assign write_here = sample_push && (write_position == WORD_COUNT_BITS'(position));
-
-    if (position + VECTOR_WORDS < QUEUE_WORDS) begin : g_shift
-      assign shift_here = vector_pop && (queue_words > WORD_COUNT_BITS'(position + VECTOR_WORDS));
-      assign next_word = write_here ? word_data : queue_bus[64*(position+VECTOR_WORDS) +: 64];
-    end else begin : g_last
-      assign shift_here = 1'b0;
-      assign next_word = word_data;
-    end
-
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_here || shift_here),
+      .enable      (sample_push && (write_position == POSITION_BITS'(position))),
       .test_enable (scan_en),
       .gated_clock (gated_clock)
     );
 
     always_ff @(posedge gated_clock) begin
-      word <= next_word;
+      word <= word_data;
     end
 
     assign queue_bus[64*position +: 64] = word;
   end
 
-  // Queue occupancy, emptied by a program header
+  // Queue occupancy and read slot, both cleared by a program header
   always_ff @(posedge clk) begin
     if (reset || program_header) begin
       queue_words <= '0;
+      read_vector <= 2'd0;
     end else begin
-      queue_words <= write_position + WORD_COUNT_BITS'(sample_push);
+      queue_words <= queue_words + WORD_COUNT_BITS'(sample_push) - (vector_pop ? WORD_COUNT_BITS'(VECTOR_WORDS) : '0);
+      read_vector <= read_vector + 2'(vector_pop);
     end
   end
 
@@ -329,9 +323,19 @@ module stream_in #(
 
   assign drop_mode = full_cycles == 7'(DROP_DELAY);
 
-  // Counters
-  assign dropped_sum = {1'b0, dropped_count} + (sample_drop ? 17'd2 : 17'd0);
-  assign skipped_sum = {1'b0, skipped_count} + 17'(skipped_step);
+  // Counters, one cycle behind the word to keep the adders off the decode path
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped_step <= 1'b0;
+      skipped_delayed <= 2'd0;
+    end else begin
+      dropped_step <= sample_drop;
+      skipped_delayed <= skipped_step;
+    end
+  end
+
+  assign dropped_sum = {1'b0, dropped_count} + (dropped_step ? 17'd2 : 17'd0);
+  assign skipped_sum = {1'b0, skipped_count} + 17'(skipped_delayed);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -345,6 +349,6 @@ module stream_in #(
 
   // Queue outputs
   assign sample_count = {queue_words, 1'b0};
-  assign sample_vector = queue_bus[0 +: 32*LANES];
+  assign sample_vector = queue_bus[32*LANES*read_vector +: 32*LANES];
 
 endmodule
