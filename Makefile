@@ -37,7 +37,8 @@ sim: sim-list
 	@failed=0; for test in $(TESTS); do \
 		echo "run $$test"; \
 		$(call sim_run_verilator,$(SIM),+test=$$test) > $(SIM)/$$test.log 2>&1 || true; \
-		tail -1 $(SIM)/$$test.log | grep -q '^BENCH PASS' && echo "  pass" || { echo "  FAIL"; failed=1; }; \
+		grep -q '^BENCH PASS' $(SIM)/$$test.log && ! grep -q 'BENCH FAIL' $(SIM)/$$test.log \
+			&& echo "  pass" || { echo "  FAIL"; failed=1; }; \
 	done; exit $$failed
 
 # Four-state run: no control output is unknown after reset

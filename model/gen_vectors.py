@@ -28,6 +28,8 @@ LOOP_LIMIT = 20
 THRESHOLD = 16384
 FREE_RUN_BUNDLES = 2000
 CHECK_FILL = 0x5EED
+FLUSH_ROTATIONS = 4
+FLUSH_SAMPLES = [(4321, -1234), (-2468, 1357), (3579, 2468), (-1122, -3344)]
 
 # Short training sequence, IEEE Std 802.11a clause 17.3.3 (PLCP preamble),
 # subcarriers -26 to 26, scaled by sqrt(13/6) and multiplied by (1+j)
@@ -139,15 +141,17 @@ def check_plateau_reports(core, samples, threshold):
     return core.vectors_taken - 1
 
 
-def load_random_generator():
-    spec = importlib.util.spec_from_file_location("random_bundles", os.path.join(CASES, "random_bundles.py"))
+def load_generator(name):
+    spec = importlib.util.spec_from_file_location(name, os.path.join(CASES, name + ".py"))
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
     return module
 
 
 def case_list():
-    random_bundles = load_random_generator()
+    random_bundles = load_generator("random_bundles")
+    shift_left = load_generator("shift_left")
+    forwarding = load_generator("forwarding")
     cases = [
         dict(name="detector", source="detector.s", parameters=[THRESHOLD], samples=detector_samples(),
              throughput=True, flags=0),
@@ -165,6 +169,13 @@ def case_list():
         dict(name="restart_new", source="restart_new.s", samples=[], flags=0),
         dict(name="reports_burst", source="reports_burst.s", samples=random_samples(16, 12), flags=0),
     ]
+    for slot in ("V1", "V2"):
+        text, samples = shift_left.generate(slot)
+        cases.append(dict(name="shift_%s" % slot.lower(), text=text, samples=samples, paced=True, flags=0))
+    for register_file in (1, 2, 3):
+        text, samples = forwarding.generate(register_file)
+        cases.append(dict(name="forward_%d" % register_file, text=text, samples=samples, flags=0))
+    cases.append(dict(name="stall_multiply", source="stall_multiply.s", samples=random_samples(16, 13), flags=0))
     return cases
 
 
@@ -218,11 +229,19 @@ def generate_case(case):
         if core.conflicts:
             raise GenerationError("%d bank-conflict freezes in the kernel" % core.conflicts)
         notes.append("%d bundles a vector, %.3f with events" % (loop, mean))
+    if case.get("paced"):
+        loop, _ = steady_loop(core)
+        notes.append("%d bundles a vector, so the bench paces the samples" % loop)
     if case.get("plateau"):
         checked = check_plateau_reports(core, case["samples"], case["parameters"][0])
         notes.append("metric of %d vectors matches the reference" % checked)
 
-    # Write the files
+    vectors = core.report_vectors[-1] if core.reports else 0
+    write_case(name, parameters, program, samples, core.reports, core.triggers, vectors, loop)
+    return core, notes
+
+
+def write_case(name, parameters, program, samples, reports, triggers, vectors, loop):
     stem = os.path.join(VECTORS, name)
     if parameters:
         write_lines(stem + ".param.hex", [misima.format_stream_word(word) for word in parameters])
@@ -230,11 +249,62 @@ def generate_case(case):
         os.remove(stem + ".param.hex")
     write_lines(stem + ".prog.hex", [misima.format_stream_word(word) for word in program])
     write_lines(stem + ".samples.hex", [misima.format_stream_word(word) for word in samples])
-    write_lines(stem + ".expect.hex", ["%016x" % report for report in core.reports])
-    vectors = core.report_vectors[-1] if core.reports else 0
-    info = [len(program), len(parameters), len(samples), len(core.reports), core.triggers, vectors, loop, 0]
+    write_lines(stem + ".expect.hex", ["%016x" % report for report in reports])
+    info = [len(program), len(parameters), len(samples), len(reports), triggers, vectors, loop, 0]
     write_lines(stem + ".info.hex", ["%08x" % value for value in info])
-    return core, notes
+
+
+# Run a program until its last bundle waits, then stop it with the dump program
+def run_flush(waiting, dump, report_wait, fill=None):
+    machine = misima.Misima(LANES, fill)
+    core = machine.core
+    words = misima.program_packet(waiting)
+    if report_wait:
+        core.report_space = misima.REPORT_PATH_WORDS
+        words += misima.sample_packets(FLUSH_SAMPLES)
+    machine.feed_words(words)
+    if core.run(FREE_RUN_BUNDLES) != "waiting":
+        raise GenerationError("the program to be stopped never waits")
+    fields = misima.decode(core.program[core.pc])
+    if fields["S2"][0] != 19 or fields["S1"][0] != 26:
+        raise GenerationError("the program waits at bundle %d, which lacks its pinld and report" % core.pc)
+    before = list(core.reports)
+
+    # The receiver takes words again once the program packet has stopped the core
+    replacement = misima.program_packet(dump)
+    machine.feed_words(replacement[:1])
+    core.report_space = None
+    machine.feed_words(replacement[1:])
+    machine.finish()
+    if not core.halted or core.triggers:
+        raise GenerationError("the dump program does not end as meant")
+    return before, core.reports[len(before):]
+
+
+def generate_flush_cases():
+    dump = asm.assemble_file(os.path.join(CASES, "flush_dump.s"))
+    dump_reports = None
+    lines = []
+    for rotation in range(1, FLUSH_ROTATIONS + 1):
+        name = "flush_%d" % rotation
+        waiting = asm.assemble_file(os.path.join(CASES, "flush_wait.s"), ["ROTATE_%d" % rotation])
+
+        # Both causes of the wait and other undefined contents leave the same state
+        runs = [run_flush(waiting, dump, report_wait, fill) for report_wait in (False, True)
+                for fill in (None, CHECK_FILL)]
+        if any(run != runs[0] for run in runs):
+            raise GenerationError("%s: the reports depend on the cause of the wait or on undefined state" % name)
+        before, after = runs[0]
+        if dump_reports is not None and after != dump_reports:
+            raise GenerationError("%s: the registers after the stop differ from flush_1" % name)
+        dump_reports = after
+        program = misima.program_packet(waiting)
+        samples = misima.sample_packets(FLUSH_SAMPLES)
+        write_case(name, [], program, samples, before, 0, 0, 0)
+        lines.append("%s: %d reports before the wait, %d from the dump" % (name, len(before), len(after)))
+    write_case("flush_dump", [], misima.program_packet(dump), [], dump_reports, 0, 0, 0)
+    lines.append("flush_dump: %d reports, the same after every stopped program" % len(dump_reports))
+    return lines
 
 
 def main():
@@ -257,6 +327,8 @@ def main():
             print("%s: %d bundles run, %d vectors, %d reports, %d triggers%s"
                   % (case["name"], core.step_count, core.vectors_taken, len(core.reports), core.triggers,
                      "".join(", " + note for note in notes)))
+        for line in generate_flush_cases():
+            print(line)
     except (GenerationError, misima.ModelError, asm.AsmError, RuntimeError) as error:
         print("error: %s" % error, file=sys.stderr)
         return 1

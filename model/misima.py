@@ -8,6 +8,7 @@ import sys
 
 PROGRAM_WORDS = 256
 SCRATCHPAD_WORDS = 256
+REPORT_PATH_WORDS = 4
 COUNT_LIMIT = 0xFFFF
 
 KIND_SAMPLES = 1
@@ -220,6 +221,9 @@ class Core:
         self.pinld_steps = []
         self.events = None
 
+        # Words the report path still takes while the receiver holds rpt_ready low, None while it keeps up
+        self.report_space = None
+
     # Register access
     def read_vector(self, code):
         if code < 4:
@@ -277,7 +281,7 @@ class Core:
         following = [self.program[(address + i) % PROGRAM_WORDS] for i in (1, 2)]
         return (bundle == ((20 << 19 | address) << 48)) and following == [0, 0]
 
-    # One bundle, or False when a pinld must wait for samples
+    # One bundle, or False when a pinld must wait for samples or a report for room
     def step(self):
         address = self.pc
         bundle = self.program[address]
@@ -288,6 +292,8 @@ class Core:
         s1_op, s1_f1, s1_f2, s1_f3 = fields["S1"]
         s2_op, s2_f1, s2_f2, s2_f3 = fields["S2"]
         if s2_op == 19 and self.samples_waiting() < lanes:
+            return False
+        if s1_op == 26 and self.report_space == 0:
             return False
 
         # Collect vector readers in broadcast priority order
@@ -434,6 +440,8 @@ class Core:
         if report is not None:
             self.reports.append(report)
             self.report_vectors.append(self.vectors_taken)
+            if self.report_space is not None:
+                self.report_space -= 1
         if trigger:
             self.triggers += 1
         if self.events is not None:

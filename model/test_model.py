@@ -211,6 +211,57 @@ def test_parser():
     check("unknown and cut packets counted", got[1], (2, 0))
 
 
+def test_flush():
+    print("stop while a bundle waits")
+    waiting = """
+        addi r1, r0, #5           | addi r2, r0, #9
+        spread v1.0, r1, r2       | addi r3, r0, #3
+        spread v2.0, r2, r1       | vstore r3, v1.0
+        spread v3.1, r1, r1       | addi r4, r0, #77
+        spread v3.2, r2, r2       | report r1, r2
+        spread v2.2, r4, r1
+        spread v1.1, r2, r2
+        spread v2.1, r4, r4
+        vcml v3.1, v1.0, v2.0
+        vcmc v3.2, v1.0, v2.0     | vload v2.2, r3
+        pinld v1.2                | report r3, r4       | V1: vadd v1.1, v1.0, v1.0 | V2: vmov v2.1, v1.0
+    """ + END
+    dump = """
+        rgrep r5, v1.1, #0
+        rgrep r6, v2.1, #0
+        report r5, r6
+        igrep r5, v3.1, #0
+        igrep r6, v3.2, #0
+        report r5, r6
+        rgrep r5, v2.2, #0
+        report r5, r0
+    """ + END
+    for report_wait in (False, True):
+        machine = misima.Misima()
+        core = machine.core
+        words = misima.program_packet(asm.assemble_text(waiting))
+        if report_wait:
+            core.report_space = 1
+            words += misima.sample_packets([(1, 2)] * 4)
+        machine.feed_words(words)
+        status = core.run(1000)
+
+        # The receiver takes words again only once the program packet has stopped the core
+        replacement = misima.program_packet(asm.assemble_text(dump))
+        machine.feed_words(replacement[:1])
+        core.report_space = None
+        machine.feed_words(replacement[1:])
+        got = fields(machine.finish())
+        what = "report path" if report_wait else "samples"
+        check("waits for %s in the last bundle" % what, (status, core.vectors_taken), ("waiting", 0))
+        check("report of the waiting bundle flushed (%s)" % what, len(got), 4)
+        check("waiting bundle writes nothing (%s)" % what, got[1], (9, 77))
+
+        # Multiplies and the load in flight are dropped, the registers keep their spread values
+        check("multiplies in flight dropped (%s)" % what, got[2], (5, 9))
+        check("load in flight dropped (%s)" % what, got[3], (77, 0))
+
+
 def test_lanes():
     print("lanes")
     source = """
@@ -226,7 +277,7 @@ def test_lanes():
 
 def main():
     for test in (test_complex_multiply, test_running_sum, test_modi, test_branches, test_write_priority,
-                 test_scratchpad_and_index, test_parser, test_lanes):
+                 test_scratchpad_and_index, test_parser, test_flush, test_lanes):
         try:
             test()
         except (misima.ModelError, asm.AsmError, IndexError) as error:

@@ -875,6 +875,10 @@ module misima_sync_tb;
   // run: directed
   task automatic run_directed();
     vector_case c;
+    string names[5];
+    int release_cycles[$];
+    int period;
+    int base;
     load_case("directed", c);
     reset_block(3, 1'b0, 1'b1);
     ready_mode = READY_HIGH;
@@ -890,29 +894,45 @@ module misima_sync_tb;
     start_case(c);
     push_words(c.sample_words, 0);
     end_case(c, "detector_plateau", case_limit(c));
+
+    // vlsl on every lane in both slots, and forwarding into every file
+    names = '{"shift_v1", "shift_v2", "forward_1", "forward_2", "forward_3"};
+    foreach (names[i]) begin
+      load_case(names[i], c);
+      reset_block(3, 1'b0, 1'b1);
+      start_case(c);
+      if (c.info[6] == 0) begin
+        $display("directed: %s", names[i]);
+        push_words(c.sample_words, 0);
+      end else begin
+        // a loop over 64 bundles would let the full sample queue drop words, so send a vector a loop
+        period = c.info[6] + 4;
+        $display("directed: %s, a vector every %0d cycles", names[i], period);
+        wait_source($sformatf("%s program", names[i]), 2000);
+        base = cycle + 10;
+        release_cycles.delete();
+        for (int w = 0; w < c.payload.size(); w++)
+          release_cycles.push_back(w % WORDS_PER_VECTOR == 0 ? base + (w / WORDS_PER_VECTOR) * period : 0);
+        push_sample_packets(c.payload, 0, c.payload.size(), 64, release_cycles);
+      end
+      end_case(c, names[i], case_limit(c));
+    end
   endtask
 
   // run: stall
-  task automatic run_stall();
-    vector_case c;
-    int release_cycles[$];
-    int periods[$];
-    int loop_cycles;
+  task automatic stall_measure(input vector_case c, output int loop_cycles);
     int first_paced;
     int spans;
-    int base;
-
-    load_case("stall", c);
 
     // measure the cycles between vectors at full input rate
     reset_block(3, 1'b0, 1'b1);
     ready_mode = READY_HIGH;
     start_case(c);
-    wait_source("stall program", 2000);
+    wait_source($sformatf("%s program", c.name), 2000);
     sample_take_cycles.delete();
     record_sample_takes = 1'b1;
     push_words(c.sample_words, 0);
-    end_case(c, "stall at full rate", case_limit(c));
+    end_case(c, $sformatf("%s at full rate", c.name), case_limit(c));
     record_sample_takes = 1'b0;
     first_paced = QUEUE_SAMPLES / 2 + WORDS_PER_VECTOR;
     spans = (sample_take_cycles.size() - 1 - first_paced) / WORDS_PER_VECTOR;
@@ -921,9 +941,32 @@ module misima_sync_tb;
                      spans / 2) / spans;
     else
       loop_cycles = 0;
-    $display("stall: about %0d cycles between pinld at full rate", loop_cycles);
+    $display("stall: %s, about %0d cycles between pinld at full rate", c.name, loop_cycles);
+  endtask
 
-    // deliver one vector every period so that each pinld waits period - loop cycles
+  // deliver one vector every period so that each pinld waits period - loop cycles
+  task automatic stall_paced(input vector_case c, input int period, input int loop_cycles);
+    int release_cycles[$];
+    int base;
+    reset_block(2, 1'b0, 1'b1);
+    start_case(c);
+    wait_source($sformatf("%s program", c.name), 2000);
+    base = cycle + 40;
+    for (int i = 0; i < c.payload.size(); i++)
+      release_cycles.push_back(i % WORDS_PER_VECTOR == 0 ? base + (i / WORDS_PER_VECTOR) * period : 0);
+    push_sample_packets(c.payload, 0, c.payload.size(), c.payload.size(), release_cycles);
+    end_case(c, $sformatf("%s with a vector every %0d cycles (pinld waits about %0d)", c.name, period,
+                          period - loop_cycles), case_limit(c) + 100 * c.payload.size());
+  endtask
+
+  task automatic run_stall();
+    vector_case c;
+    int periods[$];
+    int waits[$];
+    int loop_cycles;
+
+    load_case("stall", c);
+    stall_measure(c, loop_cycles);
     if (loop_cycles > 0)
       for (int p = loop_cycles - 1; p <= loop_cycles + 4; p++)
         periods.push_back(p);
@@ -932,18 +975,19 @@ module misima_sync_tb;
         periods.push_back(p);
     periods.push_back(periods[0] + 51);
     periods.push_back(periods[0] + 52);
-    foreach (periods[k]) begin
-      reset_block(2, 1'b0, 1'b1);
-      start_case(c);
-      wait_source("stall program", 2000);
-      base = cycle + 40;
-      release_cycles.delete();
-      for (int i = 0; i < c.payload.size(); i++)
-        release_cycles.push_back(i % WORDS_PER_VECTOR == 0 ? base + (i / WORDS_PER_VECTOR) * periods[k] : 0);
-      push_sample_packets(c.payload, 0, c.payload.size(), c.payload.size(), release_cycles);
-      end_case(c, $sformatf("stall with a vector every %0d cycles (pinld waits about %0d)", periods[k],
-                            periods[k] - loop_cycles), case_limit(c) + 100 * c.payload.size());
+    foreach (periods[k])
+      stall_paced(c, periods[k], loop_cycles);
+
+    // multiplies in flight while each pinld waits 0, 1, 2, 5 and 50 cycles
+    load_case("stall_multiply", c);
+    stall_measure(c, loop_cycles);
+    if (loop_cycles == 0) begin
+      fail("stall: no loop period measured for stall_multiply");
+      finish_run();
     end
+    waits = '{0, 1, 2, 5, 50};
+    foreach (waits[k])
+      stall_paced(c, loop_cycles + waits[k], loop_cycles);
   endtask
 
   // run: restart
@@ -1036,6 +1080,42 @@ module misima_sync_tb;
     probe_add(OP_STAT, STAT_INDEX, 16'd0, 1'b1);
     probe_send(0);
     probe_finish("restart counters");
+    run_flush();
+  endtask
+
+  // stop a program whose last bundle waits on samples or on a full report path
+  task automatic run_flush();
+    vector_case dump;
+    vector_case c;
+    string names[4];
+    string what;
+
+    load_case("flush_dump", dump);
+    names = '{"flush_1", "flush_2", "flush_3", "flush_4"};
+    foreach (names[i]) begin
+      load_case(names[i], c);
+      for (int report_wait = 0; report_wait < 2; report_wait++) begin
+        what = $sformatf("%s waiting on %0s", names[i], report_wait ? "the report path" : "samples");
+        reset_block(2, 1'b0, 1'b1);
+        ready_mode = report_wait ? READY_LOW : READY_HIGH;
+        expect_case(c);
+        foreach (dump.reports[k])
+          expect_report(dump.reports[k], '1);
+        push_words(c.program_words, 0);
+        if (report_wait)
+          push_words(c.sample_words, 0);
+        wait_source(what, 2000);
+
+        // the waiting bundle stays frozen in EX, then the dump program stops the core
+        wait_cycles(200);
+        if (matched_reports != (report_wait ? 0 : c.reports.size()))
+          fail($sformatf("%s: %0d reports taken before the stop", what, matched_reports));
+        push_words(dump.program_words, 0);
+        wait_source($sformatf("%s, dump program", what), 2000);
+        ready_mode = READY_HIGH;
+        end_case(dump, $sformatf("%s, then stopped", what), case_limit(dump));
+      end
+    end
   endtask
 
   // run: report
