@@ -10,7 +10,7 @@ TESTS := workload rate80 random directed stall restart report reset stream
 include tools/sim.mk
 
 .PHONY: test ci vectors vectors-check model-test sim-list sim sim-fourstate function flow-ci early \
-	signoff clean
+	layout views layout-picture signoff clean
 
 test: ci
 
@@ -61,6 +61,19 @@ early:
 	$(MAKE) -C flow signoff-early
 
 ci: model-test vectors-check function flow-ci early
+
+# Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
+layout:
+	$(MAKE) -C flow -f backend.mk backend
+
+views: layout
+	$(MAKE) -C flow -f views.mk views
+
+layout-picture: layout
+	$(MAKE) -C flow -f views.mk layout_picture
+
+signoff: layout views sim-fourstate
+	signoff run signoff/misima_sync.toml
 
 clean:
 	rm -rf build/sim

@@ -27,23 +27,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Size the core for the starting utilization around the keep-out
-foreach lib [[ord::get_db] getLibs] {
-    if {[$lib findSite $site] ne "NULL"} {
-        set row_site [$lib findSite $site]
-    }
-}
-set row_height [expr {[$row_site getHeight] / double($dbu)}]
-set site_width [expr {[$row_site getWidth] / double($dbu)}]
+# Measure the starting utilization in the outline fixed at RTL freeze
 set keepout_area [expr {$keepout_width * $keepout_height}]
-set free_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt(($free_area + $keepout_area) / $aspect_ratio)}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($aspect_ratio * $height / $site_width) * $site_width}]
+set width $core_width
+set height $core_height
 set start_utilization [expr {($cell_area + $macro_area) / ($width * $height - $keepout_area)}]
 puts [format "floorplan: cells %.1f um2 (scan flops), macros %.1f um2, %d macros" $cell_area $macro_area [llength $macros]]
 puts [format "floorplan: core %.3f x %.3f um, %.1f um2 free of the keep-out, utilization %.2f%%" \
     $width $height [expr {$width * $height - $keepout_area}] [expr {100 * $start_utilization}]]
+if {abs($start_utilization - $utilization) > $utilization_tolerance} {
+    error [format "starting utilization %.2f%% is more than %.0f points from the frozen %.0f%%" \
+        [expr {100 * $start_utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

@@ -8,7 +8,14 @@ set clock_layers M4-M7
 
 # Floorplan
 set utilization 0.54
+set utilization_tolerance 0.02
 set aspect_ratio 1.5
+
+# Outline fixed at RTL freeze from the scan netlist: (5,260.9 + 2,498.0) um2 / 0.54 + 1,200 um2 of keep-out
+# gives 101.88 um of height at 1.5 to 1, rounded to eight-row steps (2.16 um) so that the scratchpad's M4 pins
+# stay on track.
+set core_width 152.28
+set core_height 101.52
 set keepout_width 40.0
 set keepout_height 30.0
 set channel_width 18.4

@@ -1,2 +1,8 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 01_trial_placement,2026-12-21,cbd1dc6,detailed placement,0.051,0.000,-0.001,0,n/a,5575,"ideal clocks; setup at SS, hold at FF; 44,251 cells plus 1,946 taps"
+02_clock_tree,2026-12-21,009f9e7,hold repair,0.024,0.000,0.015,n/a,n/a,5784,"estimates at placement; SRAM clocks on own buffers within 12 ps of the register mean; back-end scripts uncommitted"
+03_global_route_layers,2026-12-21,009f9e7,global route,0.024,0.000,0.013,0,n/a,5814,"adjustments 0.40 0.30 0.20 0.15 0.10 0.10 on M2 to M7; 54 overflow with 0.50 to 0.20"
+04_macro_pin_tracks,2026-12-21,009f9e7,global route,0.024,0.000,0.013,0,n/a,5814,"detailed route stops at DRT-0073: scratchpad macros at y 80.190 are off the M4 tracks"
+04_macro_pin_tracks_trial,2026-12-21,009f9e7,ECO and GDS,0.026,0.000,0.014,0,0,5827,"trial with the scratchpad snapped to y 80.160 in a copy of the floorplan script; sign-off groups layout, timing, decks, power and ir pass (setup 0.035, hold 0.014)"
+05_backend_fixed_floorplan,2026-12-21,06d4c8a,ECO and GDS,0.058,0.000,0.014,0,0,5807,"floorplan height in eight-row steps (uncommitted), own build folder; sign-off electrical failed on the scan enable, see 06"
+06_scan_enable_slew,2026-12-21,06d4c8a,ECO and GDS,0.058,0.000,0.013,0,0,5807,"repair_design with scan_en case analysis lifted; sign-off layout, timing, decks, power and ir groups pass; IR 1.63%"

@@ -25,6 +25,7 @@ foreach lef $::env(LEFS) {
 # Flow settings against the targets
 check {abs($utilization - 0.54) < 1e-6} "starting utilization is set to 54%"
 check {abs($aspect_ratio - 1.5) < 1e-6} "aspect ratio is set to 1.5"
+check {abs($core_width / $core_height - 1.5) < 1e-3} "frozen outline is 1.5 times as wide as tall"
 check {$keepout_width == 40.0 && $keepout_height == 30.0} "keep-out is set to 40 x 30 um"
 check {$scan_chains == 8} "eight scan chains are set"
 proc layer_number {name} {

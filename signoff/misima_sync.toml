@@ -36,3 +36,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+# Static IR at TT with the workload's activity, each rail fed only at the north and south ends of its M9 pins.
+# The points are written by scripts/power_sources.tcl into flow/power_sources.txt.
+[power]
+mode = "func"
+sources.VDD = [["M9", 150.000, 0.791], ["M9", 150.000, 100.729], ["M9", 142.000, 0.791], ["M9", 142.000, 100.729], ["M9", 134.000, 0.791], ["M9", 134.000, 100.729], ["M9", 126.000, 0.791], ["M9", 126.000, 100.729], ["M9", 118.000, 0.791], ["M9", 118.000, 100.729], ["M9", 110.000, 0.791], ["M9", 110.000, 100.729], ["M9", 102.000, 0.791], ["M9", 102.000, 100.729], ["M9", 94.000, 0.791], ["M9", 94.000, 100.729], ["M9", 86.000, 0.791], ["M9", 86.000, 100.729], ["M9", 78.000, 0.791], ["M9", 78.000, 100.729], ["M9", 70.000, 0.791], ["M9", 70.000, 100.729], ["M9", 62.000, 0.791], ["M9", 62.000, 100.729], ["M9", 54.000, 0.791], ["M9", 54.000, 100.729], ["M9", 46.000, 0.791], ["M9", 46.000, 100.729], ["M9", 38.000, 0.791], ["M9", 38.000, 100.729], ["M9", 30.000, 0.791], ["M9", 30.000, 100.729], ["M9", 22.000, 0.791], ["M9", 22.000, 100.729], ["M9", 14.000, 0.791], ["M9", 14.000, 100.729], ["M9", 6.000, 0.791], ["M9", 6.000, 100.729]]
+sources.VSS = [["M9", 146.000, 0.791], ["M9", 146.000, 100.729], ["M9", 138.000, 0.791], ["M9", 138.000, 100.729], ["M9", 130.000, 0.791], ["M9", 130.000, 100.729], ["M9", 122.000, 0.791], ["M9", 122.000, 100.729], ["M9", 114.000, 0.791], ["M9", 114.000, 100.729], ["M9", 106.000, 0.791], ["M9", 106.000, 100.729], ["M9", 98.000, 0.791], ["M9", 98.000, 100.729], ["M9", 90.000, 0.791], ["M9", 90.000, 100.729], ["M9", 82.000, 0.791], ["M9", 82.000, 100.729], ["M9", 74.000, 0.791], ["M9", 74.000, 100.729], ["M9", 66.000, 0.791], ["M9", 66.000, 100.729], ["M9", 58.000, 0.791], ["M9", 58.000, 100.729], ["M9", 50.000, 0.791], ["M9", 50.000, 100.729], ["M9", 42.000, 0.791], ["M9", 42.000, 100.729], ["M9", 34.000, 0.791], ["M9", 34.000, 100.729], ["M9", 26.000, 0.791], ["M9", 26.000, 100.729], ["M9", 18.000, 0.791], ["M9", 18.000, 100.729], ["M9", 10.000, 0.791], ["M9", 10.000, 100.729], ["M9", 2.000, 0.791], ["M9", 2.000, 100.729]]

@@ -1,0 +1,121 @@
+# Layout flow of misima_sync, from the placed design to GDS, with the project's own checks
+
+override THREADS := 8
+include $(dir $(lastword $(MAKEFILE_LIST)))Makefile
+include $(ROOT)/tools/backend_tools.mk
+
+.DEFAULT_GOAL := backend
+PYTHON ?= python3
+SCRIPTS := $(ROOT)/scripts
+SIM := $(BUILD)/sim
+SIGNOFF_PARASITICS := $(ROOT)/build/signoff/misima_sync/parasitics
+
+# Skew bound of the tree, held at every corner by the skew check, in ps
+CLOCK_SKEW_PS := 40
+
+# Typical corner for leakage and skew, with every Vt that repair and recovery may use
+VTS_TT := RVT LVT SLVT
+LIBS_TT := $(foreach vt,$(VTS_TT),$(foreach group,AO_$(vt)_TT_nldm_211120 INVBUF_$(vt)_TT_nldm_220122 \
+	OA_$(vt)_TT_nldm_211120 SEQ_$(vt)_TT_nldm_220123 SIMPLE_$(vt)_TT_nldm_211120,$(LIB)/asap7sc7p5t_$(group).lib))
+
+export LIBS_TT SIGNOFF_PARASITICS CLOCK_SKEW_PS
+
+FINAL := 12_eco
+BACKEND_COMMON := $(COMMON) $(LIBS_FF) $(SDC_FUNC)
+
+.PHONY: backend cts hold route_global route_detail eco final gds routed_picture power_sources \
+	checks skew vt_mix leakage scan_shift reset_xcheck
+
+backend: final gds routed_picture checks
+
+# Layout stages, each from the checkpoint of the one before
+cts: $(BUILD)/8_cts.odb
+hold: $(BUILD)/9_hold.odb
+route_global: $(BUILD)/10_route_global.odb
+route_detail: $(BUILD)/11_route_detail.odb
+eco: $(BUILD)/12_eco.odb
+
+$(BUILD)/8_cts.odb: $(BUILD)/7_detail.odb $(FLOW)/cts.tcl $(BACKEND_COMMON)
+	$(call layout,cts,8_cts)
+
+$(BUILD)/9_hold.odb: $(BUILD)/8_cts.odb $(FLOW)/hold.tcl $(BACKEND_COMMON)
+	$(call layout,hold,9_hold)
+
+$(BUILD)/10_route_global.odb: $(BUILD)/9_hold.odb $(FLOW)/route_global.tcl $(BACKEND_COMMON)
+	$(call layout,route_global,10_route_global)
+
+$(BUILD)/11_route_detail.odb: $(BUILD)/10_route_global.odb $(FLOW)/route_detail.tcl $(BACKEND_COMMON)
+	$(call layout,route_detail,11_route_detail)
+
+$(BUILD)/12_eco.odb: $(BUILD)/11_route_detail.odb $(FLOW)/eco.tcl $(BACKEND_COMMON)
+	$(call layout,eco,12_eco)
+
+# Final design for sign-off, the ECO's output
+final: $(BUILD)/final.def
+
+$(BUILD)/final.def: $(BUILD)/$(FINAL).odb
+	cp $(BUILD)/$(FINAL).def $@
+
+# GDS of the final design, the kit's cells merged and the SRAMs left as black boxes
+gds: $(BUILD)/misima_sync.gds
+
+$(BUILD)/misima_sync.gds: $(BUILD)/$(FINAL).odb $(SCRIPTS)/stream_gds.py
+	$(PYTHON) $(SCRIPTS)/stream_gds.py --def $(BUILD)/$(FINAL).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(LEFS),--lef $(lef)) \
+		$(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--black-box 'fakeram*' --out $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Picture of the routed layout
+routed_picture: $(BUILD)/misima_sync_routed.png
+
+$(BUILD)/misima_sync_routed.png: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
+	DEF=$(BUILD)/$(FINAL).def IMAGE=$@ $(call openroad,$(SCRIPTS)/routed_picture.tcl)
+
+# Supply feed points at the ends of the M9 pins, from the placed design
+power_sources: $(BUILD)/7_detail.odb $(SCRIPTS)/power_sources.tcl
+	DEF=$(BUILD)/7_detail.def SOURCES=$(FLOW)/power_sources.txt $(call openroad,$(SCRIPTS)/power_sources.tcl)
+
+# The project's own checks of the final design
+checks: skew vt_mix leakage scan_shift reset_xcheck
+
+skew: $(REPORTS)/clock_skew.txt
+
+$(REPORTS)/clock_skew_%.txt: $(BUILD)/$(FINAL).odb $(SCRIPTS)/clock_skew.tcl $(BACKEND_COMMON) $(LIBS_TT)
+	STAGE=$(FINAL) CORNER=$* REPORT=$@ $(call layout_script,$(SCRIPTS)/clock_skew.tcl,clock_skew_$*)
+
+$(REPORTS)/clock_skew.txt: $(foreach corner,ss tt ff,$(REPORTS)/clock_skew_$(corner).txt)
+	cat $^ > $@
+
+vt_mix: $(BUILD)/$(FINAL).odb $(SCRIPTS)/vt_mix.py
+	$(PYTHON) $(SCRIPTS)/vt_mix.py --netlist $(BUILD)/$(FINAL).v --report $(REPORTS)/vt_mix.txt
+
+leakage: $(BUILD)/$(FINAL).odb $(SCRIPTS)/leakage.tcl $(LIBS_TT) $(LIBS_MACRO)
+	STAGE=$(FINAL) REPORT=$(REPORTS)/leakage_tt.txt $(call layout_script,$(SCRIPTS)/leakage.tcl,leakage)
+
+# Simulation models of the kit's cells, with copies under the LVT and SLVT names
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS := $(wildcard $(ROOT)/tb/macros/*.sv)
+
+$(SIM)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(SIM)
+	cat $(CELL_MODELS) > $@
+	for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS) >> $@; done
+
+# Scan shift through every chain of the final netlist
+scan_shift: $(BUILD)/$(FINAL).odb $(SIM)/cells.v $(SCRIPTS)/scan_chains.py $(SCRIPTS)/scan_shift_tb.sv
+	@mkdir -p $(SIM)/scan
+	$(PYTHON) $(SCRIPTS)/scan_chains.py --netlist $(BUILD)/$(FINAL).v --include $(SIM)/scan/chains.svh \
+		--report $(REPORTS)/scan_chains.txt
+	printf '%s\n' +incdir+$(SIM)/scan $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v \
+		$(SCRIPTS)/scan_shift_tb.sv > $(SIM)/scan/files.f
+	cd $(SIM)/scan && $(call simulate,files.f,scan_shift_tb,$(REPORTS)/scan_shift.log)
+
+# Control outputs known after reset, in the source and in the final netlist
+reset_xcheck: $(BUILD)/$(FINAL).odb $(SIM)/cells.v $(SCRIPTS)/reset_xcheck_tb.sv
+	@mkdir -p $(SIM)/reset_rtl $(SIM)/reset_netlist
+	(echo $(SIM)/cells.v; sed -e 's|^\([^+#/ ]\)|$(ROOT)/\1|' $(RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) $(SCRIPTS)/reset_xcheck_tb.sv) > $(SIM)/reset_rtl/files.f
+	cd $(SIM)/reset_rtl && $(call simulate,files.f,reset_xcheck_tb,$(REPORTS)/reset_xcheck_rtl.log)
+	printf '%s\n' $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v $(SCRIPTS)/reset_xcheck_tb.sv \
+		> $(SIM)/reset_netlist/files.f
+	cd $(SIM)/reset_netlist && $(call simulate,files.f,reset_xcheck_tb,$(REPORTS)/reset_xcheck_netlist.log)
