@@ -549,6 +549,120 @@ entries. Each gate's test enable is ``scan_en``, so every register shifts in sca
 in eight chains whose lengths differ by at most one, stitched by placement. The SRAM macros are outside the
 chains.
 
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The block is a rectangle 1.5 times as wide as it is tall, sized at RTL freeze from the scan netlist for 54%
+starting utilization, counted as the standard-cell area plus the macro area over the core area less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells of the frozen scan netlist
+     - 5,260.9 um2
+   * - Macros (four 16.72 x 21.60, one 16.72 x 42.00, one 8.36 x 42.00 um)
+     - 2,498.0 um2
+   * - Area free of the keep-out at 54%
+     - (5,260.9 + 2,498.0) / 0.54 = 14,368 um2
+   * - Keep-out at the north-east corner
+     - 40 x 30 = 1,200 um2
+   * - Height at 1.5 to 1
+     - sqrt(15,568 / 1.5) = 101.88 um, rounded to 101.52 um (47 steps of eight 0.27 um rows)
+   * - Width
+     - 1.5 x 101.52 = 152.28 um
+   * - Die and core area (``die_area_um2``)
+     - 15,459.5 um2
+   * - Starting utilization
+     - 54.4%
+
+The height moves in steps of eight rows (2.16 um, 45 pitches of the 0.048 um M4 tracks), so that the scratchpad,
+flush with the north edge, has its M4 pins on track.
+
+Macros and pins
+---------------
+
+The scratchpad sits along the north edge, west of the keep-out, at y = 79.92 um. Each bank is a facing pair: the
+low half mirrored (MY) at its west end and the high half (R0) 18.4 um east of it, so that both pin edges face one
+channel. With 2 um halos the channel keeps 14.4 um of rows, enough for taps. The two banks take 2 x (2 x 16.72 +
+18.4) = 103.68 um of the 112.28 um west of the keep-out, and the 8.6 um sliver beside the keep-out is blocked for
+cells. The program memory pair sits in the south-west corner in the same way, the 256 x 64 macro mirrored against
+the west edge and the 256 x 32 macro unmirrored 18.4 um east of it. Every macro keeps its pin edge vertical.
+
+The keep-out is blocked for cells and for routing on M1 to M7. The ``in_*`` pins are on M4 on the west edge
+between the program memory and the scratchpad, the ``rpt_*`` pins on M4 on the east edge below the keep-out, and
+``clk``, ``rst_n`` and the scan ports on M5 on the south edge, with ``scan_in`` in the west half and ``scan_out``
+in the east half. Signals route on M2 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - kit rails
+   * - M5, M6
+     - straps over the cells, crossing the macros' M4 supply pins
+     - 0.12 and 0.288, 5.4
+   * - M7
+     - step-up straps
+     - 0.544, 10.8
+   * - M8, M9
+     - top mesh; the M9 straps are the block's supply pins
+     - 1.6, 8.0
+
+Vias between M6 and M7 use a cut pitch of 0.08 um and between M8 and M9 of 0.114 um, to keep the kit's via
+spacing. Static IR drop is analysed at TT with the workload's activity, with each rail fed only at the north and
+south ends of its M9 pins. The limit is 3% of 0.7 V, 21 mV per rail.
+
+Clock tree
+----------
+
+The root buffer stands on the ``clk`` pin in the middle of the south edge, and the tree is built from LVT
+buffers of the BUFx12 class with a skew bound of 40 ps, clock wires estimated on M5, and double width and spacing
+on the trunk. Clock gates are placed beside their registers. Each SRAM clock pin gets its own buffer beside the
+pin, fed from the ungated clock net whose latency comes nearest the registers' mean, so that the macros are
+clocked with their registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay
+     - Skew between registers
+   * - SS
+     - 221 ps
+     - 27 ps
+   * - TT
+     - 161 ps
+     - 22 ps
+   * - FF
+     - 128 ps
+     - 20 ps
+
+These figures were measured by ``scripts/clock_skew.tcl`` on the routed design of run 06.
+
+Timing margins
+--------------
+
+The period is 1,111 ps with 30 ps of setup uncertainty, 8 ps of hold uncertainty and 5% OCV, and the SRAMs'
+typical views are derated by 10%. Flat timing across a hierarchy does not apply, because the block is one level.
+The one-cycle loop (operand register, saturating add or running sum, lane broadcast, result select, forwarding
+multiplexer, operand register) measured 990 ps of arrival after placement, against the 855 ps of the plan's
+budget at RVT. It keeps about 50 ps of slack with LVT cells on the path. ``rpt_ready`` has 1,111 - 500 - 30 =
+581 ps inside the block, less the setup of the report register. Hold is repaired at FF with a 15 ps margin, and
+the ECO stage keeps 10 ps. The SRAMs need 50 ps of hold at their inputs, which the repair meets with buffers beside
+their pins.
+
 Corner cases
 ============
 
