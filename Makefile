@@ -49,9 +49,9 @@ sim-fourstate: sim-list
 		tail -1 $(SIM)/$$test.fourstate.log | grep -q '^BENCH PASS' && echo "  pass" || { echo "  FAIL"; failed=1; }; \
 	done; exit $$failed
 
-# Sign-off checks of function: lock, design, bench and mutants
+# Sign-off checks of function: lock, design, bench, coverage and mutants
 function:
-	signoff run signoff/misima_sync.toml --only lock,design,bench,mutants
+	signoff run signoff/misima_sync.toml --only lock,design,bench,coverage,mutants
 
 # Layout flow through placement, equivalence and the floorplan check
 flow-ci:
