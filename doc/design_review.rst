@@ -127,14 +127,16 @@ Findings of the second review
      - serious
      - The conflict load accesses the macro in the frozen cycle, and its word is captured into the bank's hold
        register at the end of the store cycle, from which EX2 reads it.
-     - ``directed`` (same-bank load and store after a load), macro models with X after a write
+     - ``directed``, case ``conflicts`` (a load, then a same-bank load and store in one bundle: both loads read
+       the old words and a later load sees the store), macro models with X after a write
    * - S4
      - Returning load data and the next bundle's ``pinld`` or ``spread`` meet at one write port with no defined
        order.
      - serious
      - Returning load data is a requester of its own, after V3 and before the current bundle's slots, and the
        collision sets status bit 0.
-     - ``directed`` (load then ``pinld`` to the same file, status flag reported), ``random``
+     - ``directed``, case ``conflicts`` (a load, then ``pinld`` into the same file one bundle later: the load
+       wins, status bit 0 is set, and the next ``pinld`` gets the following samples), ``random``
    * - S5
      - The sample queue's contents after a stop and restart are undefined, which shifts every later vector.
      - serious

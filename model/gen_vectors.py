@@ -176,6 +176,7 @@ def case_list():
         text, samples = forwarding.generate(register_file)
         cases.append(dict(name="forward_%d" % register_file, text=text, samples=samples, flags=0))
     cases.append(dict(name="stall_multiply", source="stall_multiply.s", samples=random_samples(16, 13), flags=0))
+    cases.append(dict(name="conflicts", source="conflicts.s", samples=random_samples(8, 14), flags=1))
     return cases
 
 

@@ -875,7 +875,7 @@ module misima_sync_tb;
   // run: directed
   task automatic run_directed();
     vector_case c;
-    string names[5];
+    string names[6];
     int release_cycles[$];
     int period;
     int base;
@@ -895,8 +895,8 @@ module misima_sync_tb;
     push_words(c.sample_words, 0);
     end_case(c, "detector_plateau", case_limit(c));
 
-    // vlsl on every lane in both slots, and forwarding into every file
-    names = '{"shift_v1", "shift_v2", "forward_1", "forward_2", "forward_3"};
+    // vlsl on every lane in both slots, forwarding into every file, conflicts behind a load
+    names = '{"shift_v1", "shift_v2", "forward_1", "forward_2", "forward_3", "conflicts"};
     foreach (names[i]) begin
       load_case(names[i], c);
       reset_block(3, 1'b0, 1'b1);
