@@ -6,4 +6,5 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # Show cells, macros, pins and the keep-out without the supply mesh
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -6,7 +6,7 @@ VIEWS := $(ROOT)/build/views
 VIEW_SDC := $(VIEWS)/misima_sync_views.sdc
 export VIEWS VIEW_SDC
 
-.PHONY: views layout_picture
+.PHONY: views layout_picture placed_picture
 
 views: $(VIEWS)/misima_sync_ss.lib $(VIEWS)/misima_sync_tt.lib $(VIEWS)/misima_sync_ff.lib \
 	$(VIEWS)/misima_sync.gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
@@ -34,3 +34,7 @@ $(VIEWS)/%.sdc: $(ROOT)/constraints/%.sdc
 layout_picture: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
 	DEF=$(BUILD)/$(FINAL).def IMAGE=$(ROOT)/doc/misima_sync_layout.png WIDTH=900 \
 		$(call openroad,$(SCRIPTS)/routed_picture.tcl)
+
+# Small picture of the placed design for the run records
+placed_picture: $(BUILD)/7_detail.odb $(FLOW)/picture.tcl
+	DEF=$(BUILD)/7_detail.def IMAGE=$(ROOT)/doc/misima_sync_placed.png WIDTH=900 $(call openroad,$(FLOW)/picture.tcl)

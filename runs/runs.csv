@@ -6,3 +6,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 04_macro_pin_tracks_trial,2026-12-21,009f9e7,ECO and GDS,0.026,0.000,0.014,0,0,5827,"trial with the scratchpad snapped to y 80.160 in a copy of the floorplan script; sign-off groups layout, timing, decks, power and ir pass (setup 0.035, hold 0.014)"
 05_backend_fixed_floorplan,2026-12-21,06d4c8a,ECO and GDS,0.058,0.000,0.014,0,0,5807,"floorplan height in eight-row steps (uncommitted), own build folder; sign-off electrical failed on the scan enable, see 06"
 06_scan_enable_slew,2026-12-21,06d4c8a,ECO and GDS,0.058,0.000,0.013,0,0,5807,"repair_design with scan_en case analysis lifted; sign-off layout, timing, decks, power and ir groups pass; IR 1.63%"
+07_first_signoff,2026-12-21,f147878,sign-off,0.058,0.000,0.013,0,0,5807,"SIGNOFF PASS: 28 passed; IR 1.62%; power 33.1 mW; 46,508 placed cells"
