@@ -86,3 +86,6 @@ activity comes from a simulation without cell delays, and the DRC deck ran on 36
 equivalence of the routed netlist with the RTL is a full proof, but the RTL comparison rests on random cycles for
 2,536 of 17,440 points in the multiplier, where synthesis restructured the partial products. Scan shift and the
 four-state reset check are the project's own scripts (``make -f flow/backend.mk checks``), and both passed.
+
+The testbench gained the ``conflicts`` case during this run, so lock, design, bench, coverage, mutants and gatesim
+were run again on commit ``5f05be8`` (``--only ... --record``). All six passed with the same figures.
