@@ -1,5 +1,8 @@
 # Simulator commands of the testbench runs
 
+# Design tools that the build needs on the path
+DESIGN_TOOLS := gatesyn laypnr eqcheck poppy verilator openroad signoff
+
 POPPY ?= poppy
 VERILATOR ?= verilator
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -15,4 +18,4 @@ endef
 sim_run_verilator = $(1)/obj/misima_sync_tb $(2) +period_ns=1.111
 
 # $(1) file list, $(2) plusargs, $(3) seed
-sim_run_poppy = $(POPPY) sim -f $(1) --top misima_sync_tb --seed $(3) $(2) +period_ns=1.111
+sim_run_fourstate = $(POPPY) sim -f $(1) --top misima_sync_tb --seed $(3) $(2) +period_ns=1.111
