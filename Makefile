@@ -9,10 +9,15 @@ TESTS := workload rate80 random directed stall restart report reset stream
 
 include tools/sim.mk
 
-.PHONY: test ci vectors vectors-check model-test sim-list sim sim-fourstate function flow-ci early \
+.PHONY: test tools-check ci vectors vectors-check model-test sim-list sim sim-fourstate function flow-ci early \
 	layout views layout-picture signoff clean
 
 test: ci
+
+# Stop early when a design tool is missing
+tools-check:
+	@for tool in $(DESIGN_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "design tools found: $(DESIGN_TOOLS)"
 
 # Reference model and generated vectors
 vectors:
@@ -45,7 +50,7 @@ sim: sim-list
 sim-fourstate: sim-list
 	@failed=0; for test in $(TESTS); do \
 		echo "four-state run $$test"; \
-		$(call sim_run_poppy,$(SIM)/files.f,+test=$$test,1) > $(SIM)/$$test.fourstate.log 2>&1 || true; \
+		$(call sim_run_fourstate,$(SIM)/files.f,+test=$$test,1) > $(SIM)/$$test.fourstate.log 2>&1 || true; \
 		tail -1 $(SIM)/$$test.fourstate.log | grep -q '^BENCH PASS' && echo "  pass" || { echo "  FAIL"; failed=1; }; \
 	done; exit $$failed
 
@@ -60,7 +65,7 @@ flow-ci:
 early:
 	$(MAKE) -C flow signoff-early
 
-ci: model-test vectors-check function flow-ci early
+ci: tools-check model-test vectors-check function flow-ci early
 
 # Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
 layout:

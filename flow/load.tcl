@@ -1,4 +1,4 @@
-# Session set-up for the layout stages
+# Set-up shared by the layout stages
 
 source $::env(FLOW)/settings.tcl
 set_thread_count $::env(THREADS)

@@ -20,7 +20,7 @@ $(VIEW_SDC): $(SDC_FUNC)
 $(BUILD)/final.odb: $(BUILD)/$(FINAL).odb
 	cp $< $@
 
-# One session for each corner, since several loaded corners mix their delays in the views
+# One run for each corner, since several loaded corners mix their delays in the views
 $(VIEWS)/misima_sync_%.lib: $(BUILD)/final.odb $(VIEW_SDC) $(FLOW)/views.tcl $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
 	VIEW_CORNER=$* $(call layout,views,views_$*)
 
