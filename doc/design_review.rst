@@ -142,3 +142,49 @@ Findings of the second review
      - serious
      - A stop empties the sample queue, and the report path keeps its completed words.
      - ``restart`` (sample index in the reports of the new program)
+
+Findings of the project's own
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The scratchpad, flush with the north edge at y = 80.19 um, had its M4 pins off the 0.048 um track grid,
+       and detailed routing found no access point for 552 of them.
+     - serious
+     - The outline height moves in steps of eight rows (2.16 um, 45 track pitches), which puts the scratchpad at
+       y = 79.92 um.
+     - run 04 and run 05; ``routing`` in every sign-off run
+   * - P2
+     - With ``scan_en`` held at 0 by case analysis, repair never saw its net, and its slew reached 362 ps against
+       the 320 ps limit.
+     - serious
+     - The global-route and ECO stages repair slew and load with that case analysis lifted, and the ECO stops on
+       any miss left.
+     - run 06; ``electrical`` in every sign-off run
+   * - P3
+     - SRAM clock pins hung on the nearest leaf of the register tree were clocked 21 to 91 ps after the
+       registers, which eats hold margin at their inputs and setup after their read.
+     - minor
+     - Each SRAM gets its own clock buffer beside its pin, fed from the ungated clock net nearest the registers'
+       mean latency.
+     - run 02; ``scripts/clock_skew.tcl`` holds SRAM pins to the register mean at every corner
+   * - P4
+     - The sample index always grows by four at four lanes, so ``report_out`` keeps two report bits (8 flops)
+       that are always 0, and the four scratchpad wrappers each keep an equal hold-select flop.
+     - minor
+     - None yet. They cost 12 flops and no function, and synthesis keeps every register for the RTL comparison.
+     - listed as open in the README
+   * - P5
+     - The exact ``pinld`` waits of 1, 2 and 50 cycles that R1 names cannot be seen at the ports.
+     - minor
+     - The ``stall`` run sweeps the sample period around the measured loop, so the waits run from 0 to about 51
+       cycles, and ``stall_multiply`` keeps multiplies in flight across waits of 0, 1, 2, 5 and 50 cycles.
+     - ``stall``
