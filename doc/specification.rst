@@ -447,9 +447,9 @@ of that cycle, so the load reads the old word and EX2 reads it from the hold reg
 Stop, flush and restart
 -----------------------
 
-A program packet stops the core when its header is decoded. Every valid bit from FE1 to EX3 and any pending branch
-are cleared at that edge, so a bundle that has not finished EX has no effect, and a load or multiply in flight is
-dropped. The sample queue is emptied, so the first vector after a restart starts with the first sample that
+A program packet stops the core when its header is decoded. The core is frozen from the next cycle, and at the
+end of that cycle every valid bit from FE1 to EX3 and any pending branch are cleared. A bundle that has not
+finished EX by then has no effect, and a load or multiply in flight is dropped. The sample queue is emptied, so the first vector after a restart starts with the first sample that
 arrives after the stop. Completed words in the report path are kept. Register files, parameters and the scratchpad
 keep their contents. The payload is then written to the program memory. If the header's restart bit is set, the
 core fetches from address 0 after the last payload word, with the sample index cleared.
