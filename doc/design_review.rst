@@ -40,7 +40,9 @@ Findings of the first review
      - serious
      - A stop clears every valid bit and the pending branch, drops results in flight, and a restart fetches from
        address 0.
-     - ``restart`` (stop swept over all 20 loop positions, first 30 reports of the new program)
+     - ``restart`` (stop swept over 20 consecutive cycles of a 20-bundle loop and of the detector loop, every
+       one of the new program's 12 reports checked; flushes of a bundle frozen in EX with multiplies and loads
+       in flight). The run checks 12 reports, not 30 executed addresses (README, open items).
    * - R4
      - A registered ``rpt_ready`` sends every word twice or loses one.
      - serious
