@@ -20,10 +20,10 @@ LIBS_TT := $(foreach vt,$(VTS_TT),$(foreach group,AO_$(vt)_TT_nldm_211120 INVBUF
 
 export LIBS_TT SIGNOFF_PARASITICS CLOCK_SKEW_PS
 
-FINAL := 12_eco
+FINAL := 13_vt
 BACKEND_COMMON := $(COMMON) $(LIBS_FF) $(SDC_FUNC)
 
-.PHONY: backend cts hold route_global route_detail eco final gds routed_picture power_sources \
+.PHONY: backend cts hold route_global route_detail eco vt_recovery final gds routed_picture power_sources \
 	checks skew vt_mix leakage scan_shift reset_xcheck
 
 backend: final gds routed_picture checks
@@ -34,6 +34,7 @@ hold: $(BUILD)/9_hold.odb
 route_global: $(BUILD)/10_route_global.odb
 route_detail: $(BUILD)/11_route_detail.odb
 eco: $(BUILD)/12_eco.odb
+vt_recovery: $(BUILD)/13_vt.odb
 
 $(BUILD)/8_cts.odb: $(BUILD)/7_detail.odb $(FLOW)/cts.tcl $(BACKEND_COMMON)
 	$(call layout,cts,8_cts)
@@ -50,7 +51,14 @@ $(BUILD)/11_route_detail.odb: $(BUILD)/10_route_global.odb $(FLOW)/route_detail.
 $(BUILD)/12_eco.odb: $(BUILD)/11_route_detail.odb $(FLOW)/eco.tcl $(BACKEND_COMMON)
 	$(call layout,eco,12_eco)
 
-# Final design for sign-off, the ECO's output
+# Leakage recovery, timed with the SLVT libraries too so that any flavour in the design is known
+LIBS_SS_SLVT := $(let VTS,SLVT,$(call corner_libs,SS))
+LIBS_FF_SLVT := $(let VTS,SLVT,$(call corner_libs,FF))
+
+$(BUILD)/13_vt.odb: $(BUILD)/12_eco.odb $(FLOW)/vt_recovery.tcl $(BACKEND_COMMON) $(LIBS_SS_SLVT) $(LIBS_FF_SLVT)
+	LIBS_SS="$(LIBS_SS) $(LIBS_SS_SLVT)" LIBS_FF="$(LIBS_FF) $(LIBS_FF_SLVT)" $(call layout,vt_recovery,13_vt)
+
+# Final design for sign-off, the leakage recovery's output
 final: $(BUILD)/final.def
 
 $(BUILD)/final.def: $(BUILD)/$(FINAL).odb
