@@ -663,6 +663,18 @@ budget at RVT. It keeps about 50 ps of slack with LVT cells on the path. ``rpt_r
 the ECO stage keeps 10 ps. The SRAMs need 50 ps of hold at their inputs, which the repair meets with buffers beside
 their pins.
 
+Vt and leakage
+--------------
+
+Synthesis maps to RVT and LVT cells, and repair adds LVT where a path needs it. After setup and hold close, the
+leakage recovery stage swaps LVT cells to their RVT twins on the routed database, most slack first, as long as
+every endpoint keeps 25 ps of setup slack at SS and 5 ps of hold slack at FF and no slew or load limit is broken.
+The 25 ps cover the difference between the flow's extraction and sign-off's. Three classes of cells stay LVT: the
+one-cycle loop (the operand registers and every cell between them), the clock tree, and the drivers of
+``scan_en``, whose slew the functional timing does not see under its case analysis. The specification's mix
+(RVT at least 30%, SLVT at most 35% of cells) is checked by ``scripts/vt_mix.py``, and leakage at TT by
+``scripts/leakage.tcl`` before and after the stage.
+
 Corner cases
 ============
 

@@ -8,3 +8,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 06_scan_enable_slew,2026-12-21,06d4c8a,ECO and GDS,0.058,0.000,0.013,0,0,5807,"repair_design with scan_en case analysis lifted; sign-off layout, timing, decks, power and ir groups pass; IR 1.63%"
 07_first_signoff,2026-12-21,f147878,sign-off,0.058,0.000,0.013,0,0,5807,"SIGNOFF PASS: 28 passed; IR 1.62%; power 33.1 mW; 46,508 placed cells"
 08_vt_recovery,2026-12-21,7515a88,sign-off groups,0.025,0.000,0.013,0,0,5807,"leakage recovery stage (uncommitted): 4,758 LVT cells to RVT; cell leakage at TT 12.41 to 9.83 uW; RVT 88.6%, LVT 11.4%; ten sign-off groups pass"
+09_recovered_signoff,2026-12-21,3fb9c89,sign-off,0.032,0.000,0.013,0,0,5807,"SIGNOFF PASS after the leakage recovery from a clean build; RVT 88.1%; cell leakage 9.99 uW at TT"

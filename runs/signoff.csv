@@ -11,8 +11,8 @@ misima_sync,excepted_endpoints,0
 misima_sync,exceptions,2
 misima_sync,hold_slack_ns,0.013471
 misima_sync,period_ns,1.111
-misima_sync,power_mw,33.1443
-misima_sync,setup_slack_ns,0.057503
+misima_sync,power_mw,33.0991
+misima_sync,setup_slack_ns,0.031547
 misima_sync,synth_cells,40169
 misima_sync,throughput_msps,297.55
 misima_sync,timed_endpoints,23722
