@@ -42,7 +42,8 @@ Findings of the first review
        address 0.
      - ``restart`` (stop swept over 20 consecutive cycles of a 20-bundle loop and of the detector loop, every
        one of the new program's 12 reports checked; flushes of a bundle frozen in EX with multiplies and loads
-       in flight). The run checks 12 reports, not 30 executed addresses (README, open items).
+       in flight). The 12 reports carry a running sum of per-bundle constants over the first 36 addresses, not one
+       report for each executed address (README, open items).
    * - R4
      - A registered ``rpt_ready`` sends every word twice or loses one.
      - serious
