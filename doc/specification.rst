@@ -1,6 +1,6 @@
-=======================
+=========================
 Misima-SYNC specification
-=======================
+=========================
 
 Misima-SYNC is the packet-detection and coarse-timing processor of one receive chain of the modem. It is a
 five-slot VLIW vector processor with three vector slots (V1, V2, V3) and two scalar slots (S1, S2), and it runs

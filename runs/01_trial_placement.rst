@@ -1,6 +1,6 @@
-====================================
+=====================================
 Run 01: first synthesis and placement
-====================================
+=====================================
 
 This run took the full design at four lanes, with all six macros, from synthesis through scan insertion,
 stitching and detailed placement on the designed floorplan (commit ``cbd1dc6``). It decided the lane count and
