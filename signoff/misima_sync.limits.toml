@@ -77,3 +77,8 @@ max = 20.0
 figure = "throughput_msps"
 value = "1000.0 * bench_lanes / (period_ns * bench_cycles_per_vector)"
 min = 180.0
+
+# outline fixed at RTL freeze: 152.28 x 101.52 um, width 1.5 times height, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15460.0

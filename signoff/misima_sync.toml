@@ -2,10 +2,14 @@
 include = "signoff/misima_sync.limits.toml"
 design = "design.json"
 
+# Layout build folder, which a run may point at a saved copy (-D layout=FOLDER)
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/misima_sync.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/final.def"
+gds = "$layout/misima_sync.gds"
 
 # Functional mode at 900 MHz
 [[mode]]
