@@ -183,8 +183,11 @@ Findings of the project's own
      - The sample index always grows by four at four lanes, so ``report_out`` keeps two report bits (8 flops)
        that are always 0, and the four scratchpad wrappers each keep an equal hold-select flop.
      - minor
-     - None yet. They cost 12 flops and no function, and synthesis keeps every register for the RTL comparison.
-     - listed as open in the README
+     - ``report_out`` stores only the 62 bits that can change and ties ``rpt_data`` bits 33:32 to 0. The scratchpad
+       and the fetch unit each register one hold select for all their macros, because the select is a register
+       output that reaches the read multiplexers long before the macros' data. The block has 12 flops fewer (5,641
+       on the scan chains), and the outline is unchanged.
+     - the nine bench runs; the final netlist proved equal to synthesis and to the RTL (run 10)
    * - P5
      - The exact ``pinld`` waits of 1, 2 and 50 cycles that R1 names cannot be seen at the ports.
      - minor

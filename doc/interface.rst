@@ -3,8 +3,9 @@ Misima-SYNC interface
 =====================
 
 ``misima_sync`` has one clock, one synchronous reset, the input stream on the west edge, the report stream on the
-east edge and the scan ports on the south edge. Every output comes straight from a register. The function behind
-these ports is given in the Misima-SYNC specification.
+east edge and the scan ports on the south edge. Every output comes straight from a register, except ``rpt_data``
+bits 33:32, which are tied to 0 at four lanes. The function behind these ports is given in the Misima-SYNC
+specification.
 
 Ports
 =====
@@ -115,6 +116,9 @@ Handshakes
 Both streams use valid and ready. A word moves at a rising edge of ``clk`` where both are high. ``in_ready`` is a
 register computed from the next state of the input path, so it already counts a word taken at the same edge.
 ``rpt_valid`` stays high, with ``rpt_data`` unchanged, until the word is taken.
+
+The sample index in ``rpt_data`` bits 63:32 always grows by whole vectors, so its low bits are 0. At four lanes
+``rpt_data`` bits 33:32 are tied to 0 inside the block and have no timing arc. The receiver can ignore them.
 
 Software-visible registers
 ==========================

@@ -352,7 +352,9 @@ Slot S2 adds modulo indexing, the load and the two vector generators. The vector
      - nothing
 
 The report word of ``report rs, rt`` holds the sample index in bits 63:32, ``rs`` in bits 31:16 and ``rt`` in bits
-15:0. The sample index counts the samples taken by ``pinld`` in earlier bundles since the last restart.
+15:0. The sample index counts the samples taken by ``pinld`` in earlier bundles since the last restart. Because
+``pinld`` takes whole vectors, its low log2(lanes) bits are always 0, and the report path stores and drives them as
+constants.
 
 Execution
 =========

@@ -25,6 +25,7 @@ module fetch (
   logic        fetched;
   logic        capture;
   logic        use_hold;
+  logic        hold_selected;
   logic        address_clock;
 
   // Select the next address in FE1, with a taken branch in EX last
@@ -58,6 +59,11 @@ module fetch (
   assign capture = read_done && freeze;
   assign use_hold = fetched && freeze;
 
+  // Select the held word one cycle later, for both macros
+  always_ff @(posedge clk) begin
+    hold_selected <= use_hold;
+  end
+
   sram_256x64 u_program_low (
     .clk       (clk),
     .access    (access),
@@ -65,7 +71,7 @@ module fetch (
     .address   (address),
     .write_data(program_data[63:0]),
     .capture   (capture),
-    .use_hold  (use_hold),
+    .hold_selected(hold_selected),
     .scan_en   (scan_en),
     .read_data (fetch_word[63:0])
   );
@@ -77,7 +83,7 @@ module fetch (
     .address   (address),
     .write_data(program_data[95:64]),
     .capture   (capture),
-    .use_hold  (use_hold),
+    .hold_selected(hold_selected),
     .scan_en   (scan_en),
     .read_data (fetch_word[95:64])
   );

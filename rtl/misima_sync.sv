@@ -20,6 +20,7 @@ module misima_sync #(
 
   localparam int VECTOR_BITS = 32 * LANES;
   localparam int SAMPLE_COUNT_BITS = $clog2(4 * LANES + 1);
+  localparam int LANE_BITS = $clog2(LANES);
 
   // Register the reset once behind the port
   logic reset;
@@ -416,7 +417,10 @@ module misima_sync #(
   );
 
   // Report output
-  report_out u_report_out (
+  report_out #(
+    .ZERO_LSB (32),
+    .ZERO_BITS(LANE_BITS)
+  ) u_report_out (
     .clk        (clk),
     .rst_n      (rst_n),
     .reset      (reset),

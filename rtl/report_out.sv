@@ -1,6 +1,9 @@
 // Report stream output
 
-module report_out (
+module report_out #(
+  parameter int ZERO_LSB = 32,
+  parameter int ZERO_BITS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reset,
@@ -16,21 +19,27 @@ module report_out (
 );
 
   localparam int QUEUE_DEPTH = 3;
+  localparam int KEPT_BITS = 64 - ZERO_BITS;
 
-  logic [QUEUE_DEPTH*64-1:0] queue_bus;
+  logic [KEPT_BITS-1:0]      push_kept;
+  logic [QUEUE_DEPTH*KEPT_BITS-1:0] queue_bus;
   logic [1:0]                write_pointer;
   logic [1:0]                read_pointer;
   logic [1:0]                queue_count;
   logic                      queue_nonempty;
   logic                      accepted_push;
-  logic [63:0]               head_data;
+  logic [KEPT_BITS-1:0]      head_data;
   logic                      candidate_valid;
-  logic [63:0]               candidate_data;
+  logic [KEPT_BITS-1:0]      candidate_data;
+  logic [KEPT_BITS-1:0]      report_word;
   logic                      output_free;
   logic                      output_load;
   logic                      queue_pop;
   logic                      queue_push;
   logic [1:0]                queue_count_next;
+
+  // Store only the word bits that can change, since the low sample-index bits are always 0
+  assign push_kept = {push_data[63:ZERO_LSB+ZERO_BITS], push_data[ZERO_LSB-1:0]};
 
   // Queue state
   assign queue_nonempty = queue_count != 2'd0;
@@ -38,15 +47,15 @@ module report_out (
 
   always_comb begin
     case (read_pointer)
-      2'd1:    head_data = queue_bus[64 +: 64];
-      2'd2:    head_data = queue_bus[128 +: 64];
-      default: head_data = queue_bus[0 +: 64];
+      2'd1:    head_data = queue_bus[KEPT_BITS +: KEPT_BITS];
+      2'd2:    head_data = queue_bus[2*KEPT_BITS +: KEPT_BITS];
+      default: head_data = queue_bus[0 +: KEPT_BITS];
     endcase
   end
 
   // Next word for the output register
   assign candidate_valid = queue_nonempty || accepted_push;
-  assign candidate_data = queue_nonempty ? head_data : push_data;
+  assign candidate_data = queue_nonempty ? head_data : push_kept;
 
   // Output register load, the only logic behind rpt_ready
   assign output_free = !rpt_valid || rpt_ready;
@@ -57,7 +66,7 @@ module report_out (
   // Queue entries
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic        gated_clock;
-    logic [63:0] word;
+    logic [KEPT_BITS-1:0] word;
 
     // Write the pushed word even when it bypasses the queue, since that entry is free then
     clock_gate u_gate (
@@ -68,10 +77,10 @@ module report_out (
     );
 
     always_ff @(posedge gated_clock) begin
-      word <= push_data;
+      word <= push_kept;
     end
 
-    assign queue_bus[64*entry +: 64] = word;
+    assign queue_bus[KEPT_BITS*entry +: KEPT_BITS] = word;
   end
 
   // Pointers and count
@@ -98,9 +107,11 @@ module report_out (
   // Output register
   always_ff @(posedge clk) begin
     if (output_load) begin
-      rpt_data <= candidate_data;
+      report_word <= candidate_data;
     end
   end
+
+  assign rpt_data = {report_word[KEPT_BITS-1:ZERO_LSB], ZERO_BITS'(0), report_word[ZERO_LSB-1:0]};
 
   // Port flags, held low from the raw reset to one cycle after the internal reset
   always_ff @(posedge clk) begin

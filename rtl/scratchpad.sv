@@ -39,6 +39,7 @@ module scratchpad #(
   logic [1:0] bank_read_done;
   logic [1:0] capture;
   logic       use_hold;
+  logic       hold_selected;
   logic [1:0][32*LANES-1:0] bank_data;
   logic       load_moves;
   logic       stage_clock;
@@ -87,6 +88,11 @@ module scratchpad #(
 
   assign use_hold = (freeze && load_valid) || conflict_done;
 
+  // Select the held words one cycle later, for every macro
+  always_ff @(posedge clk) begin
+    hold_selected <= use_hold;
+  end
+
   // Macros, low half of the vector in the low macro
   for (genvar bank = 0; bank < 2; bank++) begin : g_data
     logic [PARTS-1:0][63:0] write_word;
@@ -105,7 +111,7 @@ module scratchpad #(
     .address   (bank_address[0]),
     .write_data(g_data[0].write_word[0]),
     .capture   (capture[0]),
-    .use_hold  (use_hold),
+    .hold_selected(hold_selected),
     .scan_en   (scan_en),
     .read_data (g_data[0].read_word[0])
   );
@@ -117,7 +123,7 @@ module scratchpad #(
     .address   (bank_address[0]),
     .write_data(g_data[0].write_word[PARTS-1]),
     .capture   (capture[0]),
-    .use_hold  (use_hold),
+    .hold_selected(hold_selected),
     .scan_en   (scan_en),
     .read_data (g_data[0].read_word[PARTS-1])
   );
@@ -129,7 +135,7 @@ module scratchpad #(
     .address   (bank_address[1]),
     .write_data(g_data[1].write_word[0]),
     .capture   (capture[1]),
-    .use_hold  (use_hold),
+    .hold_selected(hold_selected),
     .scan_en   (scan_en),
     .read_data (g_data[1].read_word[0])
   );
@@ -141,7 +147,7 @@ module scratchpad #(
     .address   (bank_address[1]),
     .write_data(g_data[1].write_word[PARTS-1]),
     .capture   (capture[1]),
-    .use_hold  (use_hold),
+    .hold_selected(hold_selected),
     .scan_en   (scan_en),
     .read_data (g_data[1].read_word[PARTS-1])
   );
@@ -156,7 +162,7 @@ module scratchpad #(
         .address   (bank_address[bank]),
         .write_data(g_data[bank].write_word[part]),
         .capture   (capture[bank]),
-        .use_hold  (use_hold),
+        .hold_selected(hold_selected),
         .scan_en   (scan_en),
         .read_data (g_data[bank].read_word[part])
       );

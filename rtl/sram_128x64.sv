@@ -7,14 +7,13 @@ module sram_128x64 (
   input  logic [6:0]  address,
   input  logic [63:0] write_data,
   input  logic        capture,
-  input  logic        use_hold,
+  input  logic        hold_selected,
   input  logic        scan_en,
   output logic [63:0] read_data
 );
 
   logic [63:0] macro_data;
   logic [63:0] hold_data;
-  logic        hold_selected;
   logic        hold_clock;
 
   // Macro
@@ -37,10 +36,6 @@ module sram_128x64 (
 
   always_ff @(posedge hold_clock) begin
     hold_data <= macro_data;
-  end
-
-  always_ff @(posedge clk) begin
-    hold_selected <= use_hold;
   end
 
   // Read select
