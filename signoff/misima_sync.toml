@@ -34,6 +34,12 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+# Sample-index bits that pinld's whole vectors keep at 0
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[32]", "rpt_data[33]"]
+reason = "the sample index grows by four at four lanes, so report_out ties its two low bits to 0 (review P4)"
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }
