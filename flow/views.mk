@@ -2,33 +2,158 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 
+# The views and their checks are short runs, kept to four threads
+VIEW_THREADS ?= 4
+override THREADS := $(VIEW_THREADS)
+
 VIEWS := $(ROOT)/build/views
-VIEW_SDC := $(VIEWS)/misima_sync_views.sdc
-export VIEWS VIEW_SDC
+VIEW_WORK := $(BUILD)/views
+VIEW_SDC := $(VIEW_WORK)/misima_sync_views.sdc
+VIEW_CORNERS := ss tt ff
+VT_BEFORE := 12_eco
+STA ?= sta
+GIT ?= git
+export VIEWS VIEW_WORK VIEW_SDC
 
-.PHONY: views layout_picture placed_picture
+# Cell libraries of a corner with every Vt, and the kit's LEF files with the SLVT cells
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+view_libs = $(let VTS,RVT LVT SLVT,$(call corner_libs,$(call upper,$(1)))) $(LIBS_MACRO)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner)))
+VIEW_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-views: $(VIEWS)/misima_sync_ss.lib $(VIEWS)/misima_sync_tt.lib $(VIEWS)/misima_sync_ff.lib \
-	$(VIEWS)/misima_sync.gds $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
-	@ls -l $(VIEWS)
+# One run of the static timer
+# $(1): script, $(2): log name
+timing = $(STA) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(LOGS)/$(2).log 2>&1 \
+	|| { tail -n 20 $(LOGS)/$(2).log; exit 1; }
+
+KERNELS := $(notdir $(basename $(wildcard $(ROOT)/tests/cases/*.s)))
+VIEW_FILES := $(VIEWS)/misima_sync.gds $(VIEWS)/misima_sync.lef $(VIEWS)/misima_sync.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/misima_sync_$(corner).lib $(VIEWS)/misima_sync_$(corner).spef) \
+	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/misima_sync_vt.txt \
+	$(foreach kernel,$(KERNELS),$(VIEWS)/kernels/$(kernel).s $(VIEWS)/kernels/$(kernel).hex \
+		$(VIEWS)/kernels/$(kernel).packet.hex)
+
+.PHONY: views check_views check_lef check_liberty check_views_fault layout_picture placed_picture
+
+views: $(VIEWS)/MANIFEST.txt
+	@cat $<
 
 # Drop the port drivers from the constraints of the timing views
 $(VIEW_SDC): $(SDC_FUNC)
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEW_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL).odb
 	cp $< $@
 
-# One run for each corner, since several loaded corners mix their delays in the views
-$(VIEWS)/misima_sync_%.lib: $(BUILD)/final.odb $(VIEW_SDC) $(FLOW)/views.tcl $(LIBS_SS) $(LIBS_FF) $(LIBS_TT)
-	VIEW_CORNER=$* $(call layout,views,views_$*)
+# Parasitics and timing model, one run for each corner, since several loaded corners mix their delays in the views
+$(VIEWS)/misima_sync_%.lib $(VIEWS)/misima_sync_%.spef: $(BUILD)/final.odb $(VIEW_SDC) $(FLOW)/views.tcl $(VIEW_LIBS)
+	@mkdir -p $(LOGS)
+	VIEW=$* LIBS_SS="$(LIBS_SS) $(LIBS_SS_SLVT)" LIBS_FF="$(LIBS_FF) $(LIBS_FF_SLVT)" $(call layout,views,views_$*)
+
+# Netlist and abstract; the router's abstract is rewritten with the keep-out free of M1 to M7
+$(VIEWS)/misima_sync.lef $(VIEWS)/misima_sync.v &: $(BUILD)/final.odb $(FLOW)/views.tcl $(SCRIPTS)/keepout_lef.py \
+		$(LIBS_SS) $(LIBS_MACRO)
+	@mkdir -p $(LOGS)
+	VIEW=abstract $(call layout,views,views_abstract)
+	$(PYTHON) $(SCRIPTS)/keepout_lef.py --outline $(VIEW_WORK)/outline.lef --drawn $(VIEW_WORK)/drawn.lef \
+		--keepout $(VIEW_WORK)/keepout.txt --out $(VIEWS)/misima_sync.lef
+	rm -f $(VIEW_WORK)/drawn.lef
 
 $(VIEWS)/misima_sync.gds: $(BUILD)/misima_sync.gds
+	@mkdir -p $(VIEWS)
 	cp $< $@
 
 $(VIEWS)/%.sdc: $(ROOT)/constraints/%.sdc
+	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Vt report from each instance's power at TT, before and after the leakage recovery
+$(VIEW_WORK)/power_%.txt: $(BUILD)/%.odb $(SCRIPTS)/leakage_instances.tcl $(LIBS_TT) $(LIBS_MACRO) $(SDC_FUNC)
+	@mkdir -p $(VIEW_WORK) $(LOGS)
+	NETLIST=$(BUILD)/$*.v LIBS="$(LIBS_TT) $(LIBS_MACRO)" REPORT=$@ \
+		$(call timing,$(SCRIPTS)/leakage_instances.tcl,power_$*)
+
+$(VIEWS)/misima_sync_vt.txt: $(VIEW_WORK)/power_$(FINAL).txt $(VIEW_WORK)/power_$(VT_BEFORE).txt \
+		$(SCRIPTS)/vt_report.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON) $(SCRIPTS)/vt_report.py --netlist $(BUILD)/$(FINAL).v --power $(VIEW_WORK)/power_$(FINAL).txt \
+		--before-netlist $(BUILD)/$(VT_BEFORE).v --before-power $(VIEW_WORK)/power_$(VT_BEFORE).txt \
+		--liberty $(LIBS_TT) $(LIBS_MACRO) --out $@
+
+# Kernel programs of the throughput and power runs, as source, bundles and program packet
+$(VIEWS)/kernels/%.s: $(ROOT)/tests/cases/%.s
+	@mkdir -p $(VIEWS)/kernels
+	cp $< $@
+
+$(VIEWS)/kernels/%.hex: $(ROOT)/tests/cases/%.s $(ROOT)/model/asm.py
+	@mkdir -p $(VIEWS)/kernels
+	$(PYTHON) $(ROOT)/model/asm.py $< -o $@
+
+$(VIEWS)/kernels/%.packet.hex: $(ROOT)/tests/cases/%.s $(ROOT)/model/asm.py $(ROOT)/model/misima.py
+	@mkdir -p $(VIEWS)/kernels
+	$(PYTHON) $(ROOT)/model/asm.py --packet $< -o $@
+
+# List every view with its size, digest and the commit it came from
+$(VIEWS)/MANIFEST.txt: $(VIEW_FILES) $(SCRIPTS)/views_manifest.py
+	$(PYTHON) $(SCRIPTS)/views_manifest.py --views $(VIEWS) --root $(ROOT) --git $(GIT) --out $@ $(VIEW_FILES)
+
+# Checks of the abstract against the layout and of the timing models against the routed design
+check_views: check_lef check_liberty
+
+check_lef: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(SCRIPTS)/check_lef.py
+	$(PYTHON) $(SCRIPTS)/check_lef.py --lef $(VIEWS)/misima_sync.lef --def $(BUILD)/final.def \
+		--kit-lef $(VIEW_LEFS) --report $(REPORTS)/views_lef.txt
+
+$(VIEW_WORK)/flat_%.txt: $(VIEWS)/misima_sync.v $(VIEWS)/misima_sync_%.spef $(VIEW_SDC) $(SCRIPTS)/port_timing.tcl \
+		$(VIEW_LIBS)
+	@mkdir -p $(LOGS)
+	SIDE=flat VIEW_CORNER=$* LIBS="$(call view_libs,$*)" NETLIST=$(VIEWS)/misima_sync.v \
+		SPEF=$(VIEWS)/misima_sync_$*.spef SDC=$(VIEW_SDC) TABLE=$@ \
+		$(call timing,$(SCRIPTS)/port_timing.tcl,port_timing_flat_$*)
+
+$(VIEW_WORK)/model_%.txt: $(VIEWS)/misima_sync_%.lib $(VIEWS)/misima_sync.v $(VIEW_SDC) $(SCRIPTS)/port_timing.tcl \
+		$(VIEW_LIBS)
+	@mkdir -p $(LOGS)
+	SIDE=model VIEW_CORNER=$* LIBS="$(call view_libs,$*)" LIBERTY=$< NETLIST=$(VIEWS)/misima_sync.v \
+		SDC=$(VIEW_SDC) WORK=$(VIEW_WORK) TABLE=$@ $(call timing,$(SCRIPTS)/port_timing.tcl,port_timing_model_$*)
+
+check_liberty: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_liberty.py \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt $(VIEW_WORK)/model_$(corner).txt)
+	status=0; $(foreach corner,$(VIEW_CORNERS),$(PYTHON) $(SCRIPTS)/check_liberty.py --corner $(corner) \
+		--liberty $(VIEWS)/misima_sync_$(corner).lib \
+		--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_$(call upper,$(corner))_nldm_220122.lib \
+		--netlist $(VIEWS)/misima_sync.v --flat $(VIEW_WORK)/flat_$(corner).txt \
+		--model $(VIEW_WORK)/model_$(corner).txt --report $(REPORTS)/views_liberty_$(corner).txt || status=1;) \
+		exit $$status
+
+# Each check must fail on a view with one fault: a pin moved in the LEF, a setup value changed in the Liberty
+FAULTS := $(VIEW_WORK)/fault
+
+check_views_fault: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(VIEW_WORK)/flat_ss.txt $(VIEW_WORK)/model_ss.txt
+	@mkdir -p $(FAULTS)
+	sed '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/ s/RECT  0 46.56 0.3 46.584/RECT  0 47.04 0.3 47.064/' \
+		$(VIEWS)/misima_sync.lef > $(FAULTS)/pin_moved.lef
+	! cmp -s $(VIEWS)/misima_sync.lef $(FAULTS)/pin_moved.lef
+	! $(PYTHON) $(SCRIPTS)/check_lef.py --lef $(FAULTS)/pin_moved.lef --def $(BUILD)/final.def \
+		--kit-lef $(VIEW_LEFS) --report $(FAULTS)/lef.txt > $(FAULTS)/lef.log 2>&1
+	grep '^FAIL every pin has the layout.s layers and shapes' $(FAULTS)/lef.txt
+	grep 'in_data\[0\]: M4 (0.000 47.040 0.300 47.064) is in the LEF only' $(FAULTS)/lef.txt
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+		start = text.index('pin(\"rpt_ready\")'); at = text.index('setup_rising', start); \
+		at = text.index('values(\"', at) + 8; end = text.index(',', at); \
+		open(sys.argv[2], 'w').write(text[:at] + '260.59' + text[end:])" \
+		$(VIEWS)/misima_sync_ss.lib $(FAULTS)/setup_changed_ss.lib
+	! cmp -s $(VIEWS)/misima_sync_ss.lib $(FAULTS)/setup_changed_ss.lib
+	SIDE=model VIEW_CORNER=ss LIBS="$(call view_libs,ss)" LIBERTY=$(FAULTS)/setup_changed_ss.lib \
+		NETLIST=$(VIEWS)/misima_sync.v SDC=$(VIEW_SDC) WORK=$(FAULTS) TABLE=$(FAULTS)/model_ss.txt \
+		$(call timing,$(SCRIPTS)/port_timing.tcl,port_timing_fault_ss)
+	! $(PYTHON) $(SCRIPTS)/check_liberty.py --corner ss --liberty $(FAULTS)/setup_changed_ss.lib \
+		--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib --netlist $(VIEWS)/misima_sync.v \
+		--flat $(VIEW_WORK)/flat_ss.txt --model $(FAULTS)/model_ss.txt --report $(FAULTS)/liberty.txt \
+		> $(FAULTS)/liberty.log 2>&1
+	grep '^FAIL every port.s slack in the model is within' $(FAULTS)/liberty.txt
+	grep 'rpt_ready max_rise' $(FAULTS)/liberty.txt
 
 # Small picture of the routed layout for the README
 layout_picture: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
