@@ -150,6 +150,14 @@ check-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl
 		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl) > $(BUILD)/fault/check.log 2>&1
 	grep '^FAIL u_scratchpad.u_bank0_low.u_macro (low half) is MY' $(BUILD)/fault/check.log
 
+# Floorplan check of the DEF files as they stand. The inputs are order-only, so that a copy of the build with other
+# file dates is checked as it is and never remade.
+.PHONY: recheck-floorplan
+recheck-floorplan: override THREADS := 4
+
+recheck-floorplan: | $(BUILD)/4_scan.def $(BUILD)/7_detail.def
+	START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/7_detail.def $(call openroad,$(ROOT)/scripts/check_floorplan.tcl)
+
 # What continuous integration runs
 ci: report equivalence check check-fault
 

@@ -127,3 +127,58 @@ reset_xcheck: $(BUILD)/$(FINAL).odb $(SIM)/cells.v $(SCRIPTS)/reset_xcheck_tb.sv
 	printf '%s\n' $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v $(SCRIPTS)/reset_xcheck_tb.sv \
 		> $(SIM)/reset_netlist/files.f
 	cd $(SIM)/reset_netlist && $(call simulate,files.f,reset_xcheck_tb,$(REPORTS)/reset_xcheck_netlist.log)
+
+# The project's own checks again on the final design as it stands, for a copy of the build with other file dates.
+# The layout's files are only tested for presence, because make would remake a database whose sources are newer
+# even as an order-only prerequisite.
+RECHECK := $(BUILD)/recheck
+RECHECKS := recheck-skew recheck-vt-mix recheck-leakage recheck-scan-shift recheck-reset-xcheck
+present = for file in $(1); do test -f $$file || { echo "recheck: $$file is missing"; exit 1; }; done
+
+.PHONY: rechecks $(RECHECKS) fault-sram-clock
+rechecks $(RECHECKS) fault-sram-clock: override THREADS := 4
+
+rechecks: $(RECHECKS)
+
+recheck-skew: | $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(LIBS_MACRO)
+	@$(call present,$(BUILD)/$(FINAL).odb)
+	@mkdir -p $(RECHECK)
+	for corner in ss tt ff; do \
+		STAGE=$(FINAL) CORNER=$$corner REPORT=$(RECHECK)/clock_skew_$$corner.txt \
+			$(call layout_script,$(SCRIPTS)/clock_skew.tcl,recheck_clock_skew_$$corner) || exit 1; \
+	done
+
+recheck-vt-mix:
+	@$(call present,$(BUILD)/$(FINAL).v)
+	@mkdir -p $(RECHECK)
+	$(PYTHON) $(SCRIPTS)/vt_mix.py --netlist $(BUILD)/$(FINAL).v --report $(RECHECK)/vt_mix.txt
+
+recheck-leakage: | $(LIBS_TT) $(LIBS_MACRO)
+	@$(call present,$(BUILD)/$(FINAL).odb)
+	@mkdir -p $(RECHECK)
+	STAGE=$(FINAL) REPORT=$(RECHECK)/leakage_tt.txt $(call layout_script,$(SCRIPTS)/leakage.tcl,recheck_leakage)
+
+recheck-scan-shift: | $(SIM)/cells.v
+	@$(call present,$(BUILD)/$(FINAL).v)
+	@mkdir -p $(RECHECK)/scan
+	$(PYTHON) $(SCRIPTS)/scan_chains.py --netlist $(BUILD)/$(FINAL).v --include $(RECHECK)/scan/chains.svh \
+		--report $(RECHECK)/scan_chains.txt
+	printf '%s\n' +incdir+$(RECHECK)/scan $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v \
+		$(SCRIPTS)/scan_shift_tb.sv > $(RECHECK)/scan/files.f
+	cd $(RECHECK)/scan && $(call simulate,files.f,scan_shift_tb,$(RECHECK)/scan_shift.log)
+
+recheck-reset-xcheck: | $(SIM)/cells.v
+	@$(call present,$(BUILD)/$(FINAL).v)
+	@mkdir -p $(RECHECK)/reset_rtl $(RECHECK)/reset_netlist
+	(echo $(SIM)/cells.v; sed -e 's|^\([^+#/ ]\)|$(ROOT)/\1|' $(RTL_LIST); \
+		printf '%s\n' $(MACRO_MODELS) $(SCRIPTS)/reset_xcheck_tb.sv) > $(RECHECK)/reset_rtl/files.f
+	cd $(RECHECK)/reset_rtl && $(call simulate,files.f,reset_xcheck_tb,$(RECHECK)/reset_xcheck_rtl.log)
+	printf '%s\n' $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v $(SCRIPTS)/reset_xcheck_tb.sv \
+		> $(RECHECK)/reset_netlist/files.f
+	cd $(RECHECK)/reset_netlist && $(call simulate,files.f,reset_xcheck_tb,$(RECHECK)/reset_xcheck_netlist.log)
+
+# Delay the clock of one SRAM in the final database, for the skew check's planted fault. This rewrites the final
+# database, so run it only on a copy of the build.
+fault-sram-clock: | $(LIBS_SS) $(LIBS_MACRO)
+	@$(call present,$(BUILD)/$(FINAL).odb)
+	STAGE=$(FINAL) $(call layout_script,$(ROOT)/tests/faults/late_sram_clock.tcl,fault_sram_clock)

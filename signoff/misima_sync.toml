@@ -53,3 +53,44 @@ reason = "the scan flops are swapped in after the floorplan and the eight chains
 mode = "func"
 sources.VDD = [["M9", 150.000, 0.791], ["M9", 150.000, 100.729], ["M9", 142.000, 0.791], ["M9", 142.000, 100.729], ["M9", 134.000, 0.791], ["M9", 134.000, 100.729], ["M9", 126.000, 0.791], ["M9", 126.000, 100.729], ["M9", 118.000, 0.791], ["M9", 118.000, 100.729], ["M9", 110.000, 0.791], ["M9", 110.000, 100.729], ["M9", 102.000, 0.791], ["M9", 102.000, 100.729], ["M9", 94.000, 0.791], ["M9", 94.000, 100.729], ["M9", 86.000, 0.791], ["M9", 86.000, 100.729], ["M9", 78.000, 0.791], ["M9", 78.000, 100.729], ["M9", 70.000, 0.791], ["M9", 70.000, 100.729], ["M9", 62.000, 0.791], ["M9", 62.000, 100.729], ["M9", 54.000, 0.791], ["M9", 54.000, 100.729], ["M9", 46.000, 0.791], ["M9", 46.000, 100.729], ["M9", 38.000, 0.791], ["M9", 38.000, 100.729], ["M9", 30.000, 0.791], ["M9", 30.000, 100.729], ["M9", 22.000, 0.791], ["M9", 22.000, 100.729], ["M9", 14.000, 0.791], ["M9", 14.000, 100.729], ["M9", 6.000, 0.791], ["M9", 6.000, 100.729]]
 sources.VSS = [["M9", 146.000, 0.791], ["M9", 146.000, 100.729], ["M9", 138.000, 0.791], ["M9", 138.000, 100.729], ["M9", 130.000, 0.791], ["M9", 130.000, 100.729], ["M9", 122.000, 0.791], ["M9", 122.000, 100.729], ["M9", 114.000, 0.791], ["M9", 114.000, 100.729], ["M9", 106.000, 0.791], ["M9", 106.000, 100.729], ["M9", 98.000, 0.791], ["M9", 98.000, 100.729], ["M9", 90.000, 0.791], ["M9", 90.000, 100.729], ["M9", 82.000, 0.791], ["M9", 82.000, 100.729], ["M9", 74.000, 0.791], ["M9", 74.000, 100.729], ["M9", 66.000, 0.791], ["M9", 66.000, 100.729], ["M9", 58.000, 0.791], ["M9", 58.000, 100.729], ["M9", 50.000, 0.791], ["M9", 50.000, 100.729], ["M9", 42.000, 0.791], ["M9", 42.000, 100.729], ["M9", 34.000, 0.791], ["M9", 34.000, 100.729], ["M9", 26.000, 0.791], ["M9", 26.000, 100.729], ["M9", 18.000, 0.791], ["M9", 18.000, 100.729], ["M9", 10.000, 0.791], ["M9", 10.000, 100.729], ["M9", 2.000, 0.791], ["M9", 2.000, 100.729]]
+
+# Planted faults of the project's own checks, each run on the files as built
+[[fault]]
+name = "cell_in_keepout"
+build = "python3 tests/faults/cell_in_keepout.py --def build/flow/7_detail.def"
+command = "make -C flow recheck-floorplan"
+says = "FAIL no instance in the keep-out"
+needs = ["build/flow/4_scan.def", "build/flow/7_detail.def"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py --netlist build/flow/13_vt.v"
+command = "make -C flow -f backend.mk recheck-scan-shift"
+says = "of 8 chains failed"
+needs = ["build/flow/13_vt.v", "build/flow/sim/cells.v"]
+
+[[fault]]
+patch = "tests/faults/report_valid_unreset.patch"
+command = "make -C flow -f backend.mk recheck-reset-xcheck"
+says = "a control output was unknown"
+needs = ["build/flow/13_vt.v", "build/flow/sim/cells.v"]
+
+[[fault]]
+name = "late_sram_clock"
+build = "make -C flow -f backend.mk fault-sram-clock"
+command = "make -C flow -f backend.mk recheck-skew"
+says = "clock check failed"
+needs = ["build/flow/13_vt.odb", "build/flow/lib/*.lib"]
+
+[[fault]]
+name = "slvt_netlist"
+build = "sed -i -E 's/_ASAP7_75t_R\\b/_ASAP7_75t_SL/g' build/flow/13_vt.v"
+command = "make -C flow -f backend.mk recheck-vt-mix"
+says = "is over 35%"
+needs = ["build/flow/13_vt.v"]
+
+[[fault]]
+patch = "tests/faults/typical_lvt_missing.patch"
+command = "make -C flow -f backend.mk recheck-leakage"
+says = "no typical Liberty for"
+needs = ["build/flow/13_vt.odb", "build/flow/lib/*.lib"]
