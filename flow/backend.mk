@@ -24,7 +24,7 @@ FINAL := 13_vt
 BACKEND_COMMON := $(COMMON) $(LIBS_FF) $(SDC_FUNC)
 
 .PHONY: backend cts hold route_global route_detail eco vt_recovery final gds routed_picture power_sources \
-	checks skew vt_mix leakage scan_shift reset_xcheck
+	checks skew vt_mix leakage scan_shift reset_xcheck router_drc
 
 backend: final gds routed_picture checks
 
@@ -182,3 +182,10 @@ recheck-reset-xcheck: | $(SIM)/cells.v
 fault-sram-clock: | $(LIBS_SS) $(LIBS_MACRO)
 	@$(call present,$(BUILD)/$(FINAL).odb)
 	STAGE=$(FINAL) $(call layout_script,$(ROOT)/tests/faults/late_sram_clock.tcl,fault_sram_clock)
+
+# OpenROAD's router check of the final DEF in tiles, with what the GDS holds at each marker (run 10)
+router_drc: $(BUILD)/$(FINAL).odb $(BUILD)/misima_sync.gds $(SCRIPTS)/router_drc.tcl $(SCRIPTS)/router_drc_summary.py
+	rm -rf $(REPORTS)/router_drc
+	DEF=$(BUILD)/$(FINAL).def OUT=$(REPORTS)/router_drc TILE_UM=20 $(call openroad,$(SCRIPTS)/router_drc.tcl)
+	$(PYTHON) $(SCRIPTS)/router_drc_summary.py $(REPORTS)/router_drc --gds $(BUILD)/misima_sync.gds \
+		| tee $(REPORTS)/router_drc.txt

@@ -11,6 +11,7 @@ One pass over the whole die needed over 40 GB and was stopped, so ``scripts/rout
 tiles of 20 x 20 um (48 tiles, 12.6 min on 4 threads, 4.4 GB). ``scripts/router_drc_summary.py`` merges the tile
 reports, drops the markers that two tiles share, and with ``--gds`` says what the streamed GDS holds inside each
 marker's box. It stops on a line that it cannot parse and on a folder without reports, and was seen to fail on both.
+``make -C flow -f backend.mk router_drc`` runs both on the final design.
 
 Stage
 =====
