@@ -670,8 +670,13 @@ Vt and leakage
 
 Synthesis maps to RVT and LVT cells, and repair adds LVT where a path needs it. After setup and hold close, the
 leakage recovery stage swaps LVT cells to their RVT twins on the routed database, most slack first, as long as
-every endpoint keeps 25 ps of setup slack at SS and 5 ps of hold slack at FF and no slew or load limit is broken.
-The 25 ps cover the difference between the flow's extraction and sign-off's. Three classes of cells stay LVT: the
+every endpoint keeps 5 ps of setup slack at SS and 5 ps of hold slack at FF and no slew or load limit is broken.
+The stage, like the ECO before it, times the design on parasitics from the extractor, rules and via resistance
+that sign-off uses, because the router's own extraction reads about 9% more wire capacitance and setup 7 to 36 ps
+worse. With sign-off's extraction the flow read the 200 worst setup endpoints of the recovered design 0.5 ps worse
+than sign-off on average (standard deviation 1.4 ps), no endpoint under 100 ps of slack more than 0.3 ps better,
+and hold at FF within 0.1 ps (run 12). The 5 ps margins cover that spread several times over. The ECO keeps a
+10 ps hold margin. Three classes of cells stay LVT: the
 one-cycle loop (the operand registers and every cell between them), the clock tree, and the drivers of
 ``scan_en``, whose slew the functional timing does not see under its case analysis. The specification's mix
 (RVT at least 30%, SLVT at most 35% of cells) is checked by ``scripts/vt_mix.py``, and leakage at TT by

@@ -8,7 +8,6 @@ include $(ROOT)/tools/backend_tools.mk
 PYTHON ?= python3
 SCRIPTS := $(ROOT)/scripts
 SIM := $(BUILD)/sim
-SIGNOFF_PARASITICS := $(ROOT)/build/signoff/misima_sync/parasitics
 
 # Skew bound of the tree, held at every corner by the skew check, in ps
 CLOCK_SKEW_PS := 40
@@ -18,13 +17,13 @@ VTS_TT := RVT LVT SLVT
 LIBS_TT := $(foreach vt,$(VTS_TT),$(foreach group,AO_$(vt)_TT_nldm_211120 INVBUF_$(vt)_TT_nldm_220122 \
 	OA_$(vt)_TT_nldm_211120 SEQ_$(vt)_TT_nldm_220123 SIMPLE_$(vt)_TT_nldm_211120,$(LIB)/asap7sc7p5t_$(group).lib))
 
-export LIBS_TT SIGNOFF_PARASITICS CLOCK_SKEW_PS
+export LIBS_TT CLOCK_SKEW_PS
 
 FINAL := 13_vt
 BACKEND_COMMON := $(COMMON) $(LIBS_FF) $(SDC_FUNC)
 
 .PHONY: backend cts hold route_global route_detail eco vt_recovery final gds routed_picture power_sources \
-	checks skew vt_mix leakage scan_shift reset_xcheck router_drc
+	checks skew vt_mix leakage scan_shift reset_xcheck router_drc correlate
 
 backend: final gds routed_picture checks
 
@@ -48,14 +47,19 @@ $(BUILD)/10_route_global.odb: $(BUILD)/9_hold.odb $(FLOW)/route_global.tcl $(BAC
 $(BUILD)/11_route_detail.odb: $(BUILD)/10_route_global.odb $(FLOW)/route_detail.tcl $(BACKEND_COMMON)
 	$(call layout,route_detail,11_route_detail)
 
-$(BUILD)/12_eco.odb: $(BUILD)/11_route_detail.odb $(FLOW)/eco.tcl $(BACKEND_COMMON)
+# Parasitics of a routed stage from the extractor and rules that sign-off uses
+$(BUILD)/%_rcx.spef: $(BUILD)/%.odb $(FLOW)/extract.tcl $(FLOW)/settings.tcl
+	DEF=$(BUILD)/$*.def SPEF=$@ $(call openroad,$(FLOW)/extract.tcl) > $(LOGS)/$*_rcx.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/$*_rcx.log; exit 1; }
+
+$(BUILD)/12_eco.odb: $(BUILD)/11_route_detail.odb $(BUILD)/11_route_detail_rcx.spef $(FLOW)/eco.tcl $(BACKEND_COMMON)
 	$(call layout,eco,12_eco)
 
 # Leakage recovery, timed with the SLVT libraries too so that any flavour in the design is known
 LIBS_SS_SLVT := $(let VTS,SLVT,$(call corner_libs,SS))
 LIBS_FF_SLVT := $(let VTS,SLVT,$(call corner_libs,FF))
 
-$(BUILD)/13_vt.odb: $(BUILD)/12_eco.odb $(FLOW)/vt_recovery.tcl $(BACKEND_COMMON) $(LIBS_SS_SLVT) $(LIBS_FF_SLVT)
+$(BUILD)/13_vt.odb: $(BUILD)/12_eco.odb $(BUILD)/12_eco_rcx.spef $(FLOW)/vt_recovery.tcl $(BACKEND_COMMON) $(LIBS_SS_SLVT) $(LIBS_FF_SLVT)
 	LIBS_SS="$(LIBS_SS) $(LIBS_SS_SLVT)" LIBS_FF="$(LIBS_FF) $(LIBS_FF_SLVT)" $(call layout,vt_recovery,13_vt)
 
 # Final design for sign-off, the leakage recovery's output
@@ -189,3 +193,15 @@ router_drc: $(BUILD)/$(FINAL).odb $(BUILD)/misima_sync.gds $(SCRIPTS)/router_drc
 	DEF=$(BUILD)/$(FINAL).def OUT=$(REPORTS)/router_drc TILE_UM=20 $(call openroad,$(SCRIPTS)/router_drc.tcl)
 	$(PYTHON) $(SCRIPTS)/router_drc_summary.py $(REPORTS)/router_drc --gds $(BUILD)/misima_sync.gds \
 		| tee $(REPORTS)/router_drc.txt
+
+# Flow's timing and parasitics against a sign-off run's, endpoint by endpoint and layer by layer (run 12)
+SIGNOFF_RUN ?= $(ROOT)/build/signoff/misima_sync
+CORRELATION := $(REPORTS)/correlation
+
+correlate: $(BUILD)/final.def $(SCRIPTS)/correlate_timing.tcl $(SCRIPTS)/spef_layers.py $(BACKEND_COMMON)
+	@mkdir -p $(CORRELATION)
+	DEF=$(BUILD)/final.def SIGNOFF_RUN=$(SIGNOFF_RUN) OUT=$(CORRELATION) \
+		$(call layout_script,$(SCRIPTS)/correlate_timing.tcl,correlate)
+	$(PYTHON) $(SCRIPTS)/spef_layers.py --def $(BUILD)/final.def --lef $(firstword $(LEFS)) \
+		--spef flow=$(CORRELATION)/flow.spef --spef signoff=$(SIGNOFF_RUN)/parasitics/SS.spef \
+		--report $(CORRELATION)/layers.txt

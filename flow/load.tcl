@@ -77,12 +77,47 @@ proc save_stage {name} {
     note_runtime $name
 }
 
-# Wire parasitics of the kit
+# Wire parasitics of the kit, with the via resistance that sign-off takes. The extraction takes wire
+# resistance and capacitance from its rules file and only the via resistance from here.
 proc set_wire_values {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    dict for {layer ohms} $::via_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Stop on a driver of a connected net without parasitics. A SPEF file of another layout leaves some, whatever
+# its date, so this judges the parasitics by their content.
+proc check_parasitics {} {
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set lines [split [utl::teeStringEnd] \n]
+    set missing {}
+    foreach line $lines {
+        if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial] && $partial > 0} {
+            error "$partial drivers are annotated in part"
+        }
+        if {![regexp {^\s+(\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] drivers of connected nets have no parasitics, such as [lindex $missing 0]"
+    }
 }
 
 # Stop on an unconstrained endpoint, a missing port delay or a clocking fault

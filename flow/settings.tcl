@@ -6,6 +6,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Resistance of one via cut in ohm, as sign-off takes it, since the technology LEF gives none
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Floorplan
 set utilization 0.54
 set utilization_tolerance 0.02

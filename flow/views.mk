@@ -47,9 +47,10 @@ $(BUILD)/final.odb: $(BUILD)/$(FINAL).odb
 	cp $< $@
 
 # Parasitics and timing model, one run for each corner, since several loaded corners mix their delays in the views
-$(VIEWS)/misima_sync_%.lib $(VIEWS)/misima_sync_%.spef: $(BUILD)/final.odb $(VIEW_SDC) $(FLOW)/views.tcl $(VIEW_LIBS)
+$(VIEWS)/misima_sync_%.lib $(VIEWS)/misima_sync_%.spef: $(BUILD)/final.odb $(BUILD)/$(FINAL)_rcx.spef $(VIEW_SDC) \
+		$(FLOW)/views.tcl $(VIEW_LIBS)
 	@mkdir -p $(LOGS)
-	VIEW=$* LIBS_SS="$(LIBS_SS) $(LIBS_SS_SLVT)" LIBS_FF="$(LIBS_FF) $(LIBS_FF_SLVT)" $(call layout,views,views_$*)
+	FINAL_SPEF=$(BUILD)/$(FINAL)_rcx.spef VIEW=$* LIBS_SS="$(LIBS_SS) $(LIBS_SS_SLVT)" LIBS_FF="$(LIBS_FF) $(LIBS_FF_SLVT)" $(call layout,views,views_$*)
 
 # Netlist and abstract; the router's abstract is rewritten with the keep-out free of M1 to M7
 $(VIEWS)/misima_sync.lef $(VIEWS)/misima_sync.v &: $(BUILD)/final.odb $(FLOW)/views.tcl $(SCRIPTS)/keepout_lef.py \
@@ -163,3 +164,24 @@ layout_picture: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
 # Small picture of the placed design for the run records
 placed_picture: $(BUILD)/7_detail.odb $(FLOW)/picture.tcl
 	DEF=$(BUILD)/7_detail.def IMAGE=$(ROOT)/doc/misima_sync_placed.png WIDTH=900 $(call openroad,$(FLOW)/picture.tcl)
+
+# The view checks again on the views as they stand, for a copy of the build with other file dates
+.PHONY: recheck-lef recheck-liberty
+
+recheck-lef:
+	@$(call present,$(VIEWS)/misima_sync.lef $(BUILD)/final.def)
+	@mkdir -p $(RECHECK)
+	$(PYTHON) $(SCRIPTS)/check_lef.py --lef $(VIEWS)/misima_sync.lef --def $(BUILD)/final.def \
+		--kit-lef $(VIEW_LEFS) --report $(RECHECK)/views_lef.txt
+
+recheck-liberty: | $(VIEW_LIBS)
+	@$(call present,$(VIEWS)/misima_sync.v $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),\
+		$(VIEWS)/misima_sync_$(corner).lib $(VIEW_WORK)/flat_$(corner).txt))
+	@mkdir -p $(RECHECK) $(LOGS)
+	status=0; $(foreach corner,$(VIEW_CORNERS),SIDE=model VIEW_CORNER=$(corner) LIBS="$(call view_libs,$(corner))" \
+		LIBERTY=$(VIEWS)/misima_sync_$(corner).lib NETLIST=$(VIEWS)/misima_sync.v SDC=$(VIEW_SDC) WORK=$(RECHECK) \
+		TABLE=$(RECHECK)/model_$(corner).txt $(call timing,$(SCRIPTS)/port_timing.tcl,recheck_port_timing_$(corner)) \
+		&& $(PYTHON) $(SCRIPTS)/check_liberty.py --corner $(corner) --liberty $(VIEWS)/misima_sync_$(corner).lib \
+		--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_$(call upper,$(corner))_nldm_220122.lib \
+		--netlist $(VIEWS)/misima_sync.v --flat $(VIEW_WORK)/flat_$(corner).txt --model $(RECHECK)/model_$(corner).txt \
+		--report $(RECHECK)/views_liberty_$(corner).txt || status=1;) exit $$status

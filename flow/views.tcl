@@ -42,11 +42,11 @@ if {$view eq "abstract"} {
     read_constraints $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
 
-    # Extract the routed wires
+    # Hand over the final design's parasitics from the extractor and rules that sign-off uses
     set_wire_values
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $views/misima_sync_$view.spef
+    file copy -force $::env(FINAL_SPEF) $views/misima_sync_$view.spef
     read_spef $views/misima_sync_$view.spef
+    check_parasitics
 
     # Write the timing model of this corner alone
     write_timing_model -library_name misima_sync_$view $views/misima_sync_$view.lib

@@ -11,31 +11,16 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Read sign-off's parasitics of each corner where they are newer than the ECO's design, else the ECO's own
-set eco_time [file mtime $build/12_eco.odb]
-set spefs {}
-foreach file [glob -nocomplain -types f -directory $::env(SIGNOFF_PARASITICS) *.spef] {
-    set corner [string tolower [file rootname [file tail $file]]]
-    if {$corner in $corners && [file mtime $file] > $eco_time} {
-        dict set spefs $corner $file
-    }
+# Read the ECO's parasitics from the extractor and rules that sign-off uses
+foreach corner $corners {
+    read_spef -corner $corner $build/12_eco_rcx.spef
 }
-if {[dict size $spefs] != [llength $corners]} {
-    set spefs {}
-    foreach corner $corners {
-        dict set spefs $corner $build/12_eco.spef
-    }
-}
-dict for {corner file} $spefs {
-    if {![file exists $file] || [file mtime $file] < $eco_time} {
-        error "no parasitics of the ECO's design for $corner: $file"
-    }
-    read_spef -corner $corner $file
-    puts "vt: $corner parasitics from $file"
-}
+check_parasitics
+puts "vt: parasitics from $build/12_eco_rcx.spef"
 
-# Keep 25 ps of setup slack, since the flow's own extraction and sign-off's differ by about 15 ps
-set setup_margin 25.0
+# Keep 5 ps of setup and hold slack. On sign-off's parasitics the flow read no endpoint under 100 ps of setup
+# slack more than 0.3 ps better than sign-off, and on its own extraction every such endpoint at least 6.8 ps worse.
+set setup_margin 5.0
 set hold_margin 5.0
 
 # Count slew and load misses with the scan enable free, since its case analysis hides that net
@@ -186,7 +171,7 @@ puts [format "vt: after, %d cells to RVT, %d refused in %d checks; setup WNS %.1
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/vt_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/vt_hold.txt
 set summary [open $reports/vt_recovery.txt w]
-puts $summary "parasitics        [join [dict values $spefs] {, }]"
+puts $summary "parasitics        $build/12_eco_rcx.spef"
 puts $summary "margins           setup $setup_margin ps, hold $hold_margin ps"
 puts $summary "held as LVT       $held"
 puts $summary "swapped to RVT    $swapped"
