@@ -94,3 +94,17 @@ patch = "tests/faults/typical_lvt_missing.patch"
 command = "make -C flow -f backend.mk recheck-leakage"
 says = "no typical Liberty for"
 needs = ["build/flow/13_vt.odb", "build/flow/lib/*.lib"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/lef_pin_moved.py --lef build/views/misima_sync.lef"
+command = "make -C flow -f views.mk recheck-lef"
+says = "FAIL every pin has the layout's layers and shapes"
+needs = ["build/views/misima_sync.lef", "build/flow/final.def"]
+
+[[fault]]
+name = "liberty_setup_changed"
+build = "python3 tests/faults/liberty_setup_changed.py --liberty build/views/misima_sync_ss.lib"
+command = "make -C flow -f views.mk recheck-liberty"
+says = "FAIL every port's slack in the model is within"
+needs = ["build/views/*.lib", "build/views/misima_sync.v", "build/flow/views/*", "build/flow/lib/*.lib"]
