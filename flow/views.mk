@@ -185,3 +185,24 @@ recheck-liberty: | $(VIEW_LIBS)
 		--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_$(call upper,$(corner))_nldm_220122.lib \
 		--netlist $(VIEWS)/misima_sync.v --flat $(VIEW_WORK)/flat_$(corner).txt --model $(RECHECK)/model_$(corner).txt \
 		--report $(RECHECK)/views_liberty_$(corner).txt || status=1;) exit $$status
+
+# The platform's DRC deck on the die windows that sign-off's drc check never draws
+DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_WINDOWS := $(FLOW)/drc_windows.txt
+DRC_STOCK := $(FLOW)/drc_stock_rules.txt
+DRC_JOBS ?= 8
+drc_windows = $(PYTHON) $(SCRIPTS)/drc_windows.py --gds $(BUILD)/misima_sync.gds --deck $(DECK) \
+	--windows $(DRC_WINDOWS) --stock $(DRC_STOCK) --jobs $(DRC_JOBS) --work $(1) --report $(2)
+
+.PHONY: check_drc_windows recheck-drc-windows
+
+check_drc_windows: $(REPORTS)/drc_windows.txt
+
+$(REPORTS)/drc_windows.txt: $(BUILD)/misima_sync.gds $(SCRIPTS)/drc_windows.py $(DRC_WINDOWS) $(DRC_STOCK)
+	$(call drc_windows,$(BUILD)/drc_windows,$(BUILD)/drc_windows.txt)
+	mv $(BUILD)/drc_windows.txt $@
+
+recheck-drc-windows:
+	@$(call present,$(BUILD)/misima_sync.gds)
+	@mkdir -p $(RECHECK)
+	$(call drc_windows,$(RECHECK)/drc_windows,$(RECHECK)/drc_windows.txt)

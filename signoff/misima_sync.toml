@@ -108,3 +108,10 @@ build = "python3 tests/faults/liberty_setup_changed.py --liberty build/views/mis
 command = "make -C flow -f views.mk recheck-liberty"
 says = "FAIL every port's slack in the model is within"
 needs = ["build/views/*.lib", "build/views/misima_sync.v", "build/flow/views/*", "build/flow/lib/*.lib"]
+
+[[fault]]
+name = "drc_window_spacing"
+build = "python3 tests/faults/drc_spacing.py --gds build/flow/misima_sync.gds"
+command = "make -C flow -f views.mk recheck-drc-windows"
+says = "not stock: M3.S.1"
+needs = ["build/flow/misima_sync.gds"]
