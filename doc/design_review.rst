@@ -40,10 +40,11 @@ Findings of the first review
      - serious
      - A stop clears every valid bit and the pending branch, drops results in flight, and a restart fetches from
        address 0.
-     - ``restart`` (stop swept over 20 consecutive cycles of a 20-bundle loop and of the detector loop, every
-       one of the new program's 12 reports checked; flushes of a bundle frozen in EX with multiplies and loads
-       in flight). The 12 reports carry a running sum of per-bundle constants over the first 36 addresses, not one
-       report for each executed address (README, open items).
+     - ``restart`` (stop swept over 20 consecutive cycles of a 20-bundle loop, so that it falls after every one of
+       the loop's bundles, and over 20 cycles of the detector loop; flushes of a bundle frozen in EX with
+       multiplies and loads in flight). After each of the 49 restarts the core monitor checks the first 30
+       executed addresses and their register writes against the model's trace, and the new program's 12 reports
+       are checked (verification, Core monitor). The sign-off runs see the ports alone and check the reports only.
    * - R4
      - A registered ``rpt_ready`` sends every word twice or loses one.
      - serious
@@ -191,6 +192,9 @@ Findings of the project's own
    * - P5
      - The exact ``pinld`` waits of 1, 2 and 50 cycles that R1 names cannot be seen at the ports.
      - minor
-     - The ``stall`` run sweeps the sample period around the measured loop, so the waits run from 0 to about 51
-       cycles, and ``stall_multiply`` keeps multiplies in flight across waits of 0, 1, 2, 5 and 50 cycles.
-     - ``stall``
+     - A core monitor bound into the design records every ``pinld`` wait. The ``stall`` run releases each vector
+       at a delay computed from the model's cycles a vector, so that every ``pinld`` from the second waits exactly
+       1, 2 or 50 cycles behind a load and 1, 2, 5 or 50 cycles behind multiplies alone (verification, Core
+       monitor). The sweep of the sample period around the measured loop stays.
+     - ``stall`` in ``make sim`` and ``make sim-fourstate``, which fails on any other wait and on any of the six
+       cover counts of 1, 2 and 50 cycles left at 0. The sign-off runs see the ports alone and skip these checks.

@@ -28,9 +28,13 @@ Testbench runs
        forwarding of every source to every reader (``forward_1`` to ``forward_3``), ``vlsl`` on every lane, and
        the metric plateau of an ideal short preamble
    * - ``stall``
-     - ``pinld`` waiting behind loads and multiplies for 0 to about 51 cycles
+     - ``pinld`` waiting behind loads and multiplies for 0 to about 51 cycles, then waits of exactly 1, 2 and 50
+       cycles behind a load and of exactly 1, 2, 5 and 50 cycles behind multiplies alone, timed from the core
+       monitor
    * - ``restart``
-     - program switches with the stop swept over 20 cycles of two loops, flushes of a bundle frozen in EX
+     - program switches with the stop swept over 20 cycles of two loops, so that the stop falls after every one of
+       the 20 bundles of the old loop, and flushes of a bundle frozen in EX; after every restart the first 30
+       executed bundles and their register writes are checked against the model's trace
    * - ``report``
      - ``rpt_ready`` high, toggling, random and pulsed; ``rpt_ready`` low for 10,000 cycles with a program packet
        behind the samples
@@ -42,11 +46,67 @@ Testbench runs
 Every run also checks the port rules of the interface on every cycle. ``make sim`` runs them in the two-state
 simulator and ``make sim-fourstate`` in the four-state one.
 
+Core monitor
+============
+
+Two things that the review asks for cannot be seen at the ports: how long a ``pinld`` waits for samples, and
+which bundles run after a restart. The core monitor (``tb/core_monitor.sv``) is bound into ``misima_sync`` and
+reads them from the pipeline. ``make sim`` and ``make sim-fourstate`` build the testbench with the monitor and
+with ``CORE_MONITOR`` defined, and a run then fails if the monitor is missing. The sign-off command builds the
+testbench from ``design.json`` without the monitor, because its runs, those on the netlists included, may see
+the ports alone. Those runs print that the waits and traces were not checked and run every other check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Taken when
+     - Contents
+   * - executed bundle
+     - a bundle leaves EX (valid and not frozen)
+     - its address, followed by the register writes of the same edge
+   * - scalar write
+     - a scalar write port is enabled
+     - register and value; where both slots write one register only the S2 write is kept
+   * - vector write
+     - a vector register file's write port is enabled
+     - register (``4n + m``) and the 128-bit value
+   * - stop
+     - a program header flushes the core
+     - the address of the last bundle that left EX, and the bundles run since the restart before
+   * - ``pinld`` wait
+     - a ``pinld`` leaves EX
+     - cycles it spent in EX with fewer than ``LANES`` samples queued, samples queued when the wait began, and
+       whether a load and a multiply were in flight throughout the wait
+
+The trace restarts at every restart and keeps 64 bundles. The ``restart`` run compares it with
+``NAME.trace.hex``, which the model writes for ``restart_new`` and ``flush_dump``. The first 30 bundles and
+their writes must match record for record, and the record after them must be the 31st bundle. In the sweep over
+the loop of ``restart_old``, each of the 20 stops must come after a different bundle, in one run of consecutive
+addresses as long as the loop that the model gives. The core must not restart after a program packet without the
+restart bit.
+
+In the ``stall`` run the testbench releases each vector a fixed delay after the previous ``pinld`` left EX, and
+every ``pinld`` from the second must then wait exactly the cycles asked for. The delay is computed, not measured.
+A vector released d cycles after that edge lets the next ``pinld`` leave EX d + 4 edges after it at four lanes,
+because the testbench sees the monitor's count one edge late, the two words are taken d and d + 1 edges after
+that, the second enters the sample queue at the next edge, and the freeze, computed from registered state, ends
+at the edge after. The model gives the cycles from one ``pinld`` to the next when none waits (13 for ``stall``,
+whose loop of 12 bundles has one bank-conflict freeze, and 40 for ``stall_multiply``), so the delay is the wait
+plus those cycles, less 4. Because the sample queue takes one word an edge, a wait of 1 cycle begins with one word
+(two samples) queued and a longer wait begins with the queue empty. The monitor counts every wait of exactly 1, 2
+and 50 cycles behind a load, and every such wait behind multiplies alone, prints the first eight of each, and
+marks each with a cover point. The ``stall`` run fails if any of these six counts is 0. The reports of every case
+are checked against the model as in the other runs.
+
 The project's own checks
 ========================
 
 Each check below was run once on a bad input and seen to fail, as the table says. Only the floorplan check's bad
-input is part of continuous integration (``make -C flow check-fault``). The others were run once by hand.
+input is part of continuous integration (``make -C flow check-fault``). ``make bench-faults`` plants the faults of
+the restart trace, stop positions, restart bit, exact waits, wait covers and core monitor again, each in its own
+copy of the vectors or of the testbench under ``build/bench_faults``, and fails unless every run fails with its
+expected line. It builds the testbench five times and takes about an hour. The others were run once by hand.
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +121,27 @@ input is part of continuous integration (``make -C flow check-fault``). The othe
      - a wrong expectation for the round-half-up tie; a model whose stop keeps results in flight
    * - Vector generator checks (``model/gen_vectors.py``)
      - a program reading inside a multiply's latency (undefined state); a broadcast conflict (status flags); a
-       changed threshold scale (metric); a loop-length limit of 11 bundles
+       changed threshold scale (metric); a loop-length limit of 11 bundles; a restart sweep that lets the old
+       program run on through the program header (stop position)
    * - Testbench
      - one bit flipped in the expected reports; a missing and a short vector file; stub designs whose
        ``in_ready`` was not reset, rose a cycle early or stayed unknown, and whose ``rpt_data`` changed while
        waiting
+   * - Restart trace (``restart`` run)
+     - one scalar value changed in a copy of ``restart_new.trace.hex``; a copy without its last bundle and the
+       write before it, with the info file lowered to match; an info file that gives one record more than the
+       trace file; no trace file
+   * - Stop positions (``restart`` run)
+     - a copy of ``restart_old.info.hex`` that gives a loop of 21 bundles
+   * - No restart without the restart bit (``restart`` run)
+     - a testbench copy that leaves the restart bit of that program packet set
+   * - Exact ``pinld`` waits (``stall`` run)
+     - a testbench copy that releases every paced vector one cycle late
+   * - Cover of the 1, 2 and 50 cycle waits (``stall`` run)
+     - a testbench copy whose paced cases aim at waits of 3, 4 and 5 cycles alone (the 1 and 50 cycle covers
+       fail, and the 2-cycle ones are still hit once each by the full-rate runs)
+   * - Core monitor present
+     - a build with ``CORE_MONITOR`` defined and without ``tb/core_monitor.sv``
    * - Clock skew and insertion delay (``scripts/clock_skew.tcl``)
      - a skew limit of 10 ps
    * - Vt mix (``scripts/vt_mix.py``)

@@ -30,6 +30,9 @@ FREE_RUN_BUNDLES = 2000
 CHECK_FILL = 0x5EED
 FLUSH_ROTATIONS = 4
 FLUSH_SAMPLES = [(4321, -1234), (-2468, 1357), (3579, 2468), (-1122, -3344)]
+TRACE_BUNDLES = 30
+STOP_SWEEP = 20
+TRACE_KINDS = {"bundle": 1, "scalar": 2, "vector": 3}
 
 # Short training sequence, IEEE Std 802.11a clause 17.3.3 (PLCP preamble),
 # subcarriers -26 to 26, scaled by sqrt(13/6) and multiplied by (1+j)
@@ -164,9 +167,9 @@ def case_list():
     cases += [
         dict(name="directed", source="directed.s", parameters=[1000 * k - 7000 for k in range(16)],
              samples=directed_samples(), flags=3),
-        dict(name="stall", source="stall.s", samples=random_samples(8, 11), flags=0),
-        dict(name="restart_old", source="restart_old.s", samples=[], free_running=True, flags=0),
-        dict(name="restart_new", source="restart_new.s", samples=[], flags=0),
+        dict(name="stall", source="stall.s", samples=random_samples(8, 11), pinld_cycles=True, flags=0),
+        dict(name="restart_old", source="restart_old.s", samples=[], free_running=True, loop=True, flags=0),
+        dict(name="restart_new", source="restart_new.s", samples=[], trace=True, flags=0),
         dict(name="reports_burst", source="reports_burst.s", samples=random_samples(16, 12), flags=0),
     ]
     for slot in ("V1", "V2"):
@@ -175,14 +178,15 @@ def case_list():
     for register_file in (1, 2, 3):
         text, samples = forwarding.generate(register_file)
         cases.append(dict(name="forward_%d" % register_file, text=text, samples=samples, flags=0))
-    cases.append(dict(name="stall_multiply", source="stall_multiply.s", samples=random_samples(16, 13), flags=0))
+    cases.append(dict(name="stall_multiply", source="stall_multiply.s", samples=random_samples(16, 13),
+                      pinld_cycles=True, flags=0))
     cases.append(dict(name="conflicts", source="conflicts.s", samples=random_samples(8, 14), flags=1))
     return cases
 
 
 def run_case(words, free_running, fill=None):
     budget = FREE_RUN_BUNDLES if free_running else 1000000
-    core = misima.run_stream(words, LANES, fill=fill, max_bundles=budget)
+    core = misima.run_stream(words, LANES, fill=fill, max_bundles=budget, record_events=True, record_trace=True)
     if core.limit_reached != bool(free_running):
         raise GenerationError("the program %s" % ("ended" if free_running else "never waited or ended"))
     return core
@@ -195,8 +199,51 @@ def steady_loop(core):
     return gaps.most_common(1)[0][0], (core.pinld_steps[-1] - core.pinld_steps[0]) / (len(core.pinld_steps) - 1)
 
 
-def write_lines(path, lines):
+# Cycles from one pinld leaving EX to the next, bank-conflict freezes included, the same for every vector
+def pinld_cycles(core):
+    steps = core.pinld_steps
+    spans = sorted(set(b - a + sum(1 for event in core.events[a + 1:b + 1] if event[3])
+                       for a, b in zip(steps, steps[1:])))
+    if len(spans) != 1:
+        raise GenerationError("the cycles from one pinld to the next vary (%s)" % ", ".join(map(str, spans)))
+    return spans[0]
+
+
+# Bundles of the loop that a free-running program ends in, from the period of its addresses
+def free_loop(core):
+    addresses = [event[0] for event in core.events[-10 * LOOP_LIMIT:]]
+    for period in range(1, len(addresses) // 2):
+        if all(addresses[i] == addresses[i + period] for i in range(len(addresses) - period)):
+            return period
+    raise GenerationError("the free-running program ends in no loop")
+
+
+# Trace records of the first bundles after a restart, 36 digits each: kind, register, bundle address and value
+def trace_lines(trace, bundles):
+    lines = []
+    count = 0
+    for kind, key, value in trace:
+        if kind == "bundle":
+            count += 1
+            if count > bundles:
+                break
+        if kind == "vector":
+            packed = 0
+            for lane, sample in enumerate(value):
+                packed |= misima.pack_sample(sample) << (32 * lane)
+        else:
+            packed = (value or 0) & 0xFFFF
+        lines.append("%x%x%02x%032x" % (TRACE_KINDS[kind], 0 if kind == "bundle" else key,
+                                        key if kind == "bundle" else 0, packed))
+    if count < bundles:
+        raise GenerationError("the program runs %d bundles after its restart, %d are traced" % (count, bundles))
+    return lines
+
+
+def write_lines(path, lines, header=None):
     with open(path, "w") as handle:
+        if header:
+            handle.write("// %s\n" % header)
         handle.write("".join(line + "\n" for line in lines))
 
 
@@ -216,6 +263,11 @@ def generate_case(case):
     other = run_case(words, case.get("free_running"), fill=CHECK_FILL)
     if (other.reports, other.triggers) != (core.reports, core.triggers):
         raise GenerationError("the reports depend on state that reset leaves undefined")
+    trace = []
+    if case.get("trace"):
+        trace = trace_lines(core.trace, TRACE_BUNDLES)
+        if trace_lines(other.trace, TRACE_BUNDLES) != trace:
+            raise GenerationError("the trace depends on state that reset leaves undefined")
 
     # Collisions and broadcast conflicts only where the case means them
     if "flags" in case and core.flags != case["flags"]:
@@ -236,13 +288,47 @@ def generate_case(case):
     if case.get("plateau"):
         checked = check_plateau_reports(core, case["samples"], case["parameters"][0])
         notes.append("metric of %d vectors matches the reference" % checked)
+    if case.get("pinld_cycles"):
+        loop = pinld_cycles(core)
+        notes.append("%d cycles from one pinld to the next" % loop)
+    if case.get("loop"):
+        loop = free_loop(core)
+        notes.append("ends in a loop of %d bundles" % loop)
+    if trace:
+        notes.append("%d trace records of the first %d bundles" % (len(trace), TRACE_BUNDLES))
 
     vectors = core.report_vectors[-1] if core.reports else 0
-    write_case(name, parameters, program, samples, core.reports, core.triggers, vectors, loop)
+    write_case(name, parameters, program, samples, core.reports, core.triggers, vectors, loop, trace)
     return core, notes
 
 
-def write_case(name, parameters, program, samples, reports, triggers, vectors, loop):
+# The restart trace after a stop anywhere in another program must be the trace from reset
+def check_restart_trace(old_words, new_words, stops):
+    expected = None
+    for stop in stops:
+        machine = misima.Misima(LANES, max_bundles=stop)
+        machine.core.trace = []
+        machine.feed_words(old_words)
+        machine.settle()
+        if not machine.core.limit_reached and machine.core.step_count < stop:
+            raise GenerationError("the program to be stopped ended or waited after %d bundles" % machine.core.step_count)
+
+        # Stop with no further bundle at the header, then run the new program to its end
+        machine.max_bundles = 0
+        machine.feed_words(new_words[:1])
+        if machine.core.step_count != stop:
+            raise GenerationError("the program header stopped the core after %d bundles, not %d"
+                                  % (machine.core.step_count, stop))
+        machine.max_bundles = 1000000
+        machine.feed_words(new_words[1:])
+        lines = trace_lines(machine.finish().trace, TRACE_BUNDLES)
+        if expected is not None and lines != expected:
+            raise GenerationError("the restart trace after a stop at bundle %d differs" % stop)
+        expected = lines
+    return expected
+
+
+def write_case(name, parameters, program, samples, reports, triggers, vectors, loop, trace=()):
     stem = os.path.join(VECTORS, name)
     if parameters:
         write_lines(stem + ".param.hex", [misima.format_stream_word(word) for word in parameters])
@@ -251,7 +337,12 @@ def write_case(name, parameters, program, samples, reports, triggers, vectors, l
     write_lines(stem + ".prog.hex", [misima.format_stream_word(word) for word in program])
     write_lines(stem + ".samples.hex", [misima.format_stream_word(word) for word in samples])
     write_lines(stem + ".expect.hex", ["%016x" % report for report in reports])
-    info = [len(program), len(parameters), len(samples), len(reports), triggers, vectors, loop, 0]
+    if trace:
+        write_lines(stem + ".trace.hex", trace, "Trace of %s after its restart, written by model/gen_vectors.py. "
+                    "Do not edit." % name)
+    elif os.path.exists(stem + ".trace.hex"):
+        os.remove(stem + ".trace.hex")
+    info = [len(program), len(parameters), len(samples), len(reports), triggers, vectors, loop, len(trace)]
     write_lines(stem + ".info.hex", ["%08x" % value for value in info])
 
 
@@ -275,16 +366,18 @@ def run_flush(waiting, dump, report_wait, fill=None):
     replacement = misima.program_packet(dump)
     machine.feed_words(replacement[:1])
     core.report_space = None
+    core.trace = []
     machine.feed_words(replacement[1:])
     machine.finish()
     if not core.halted or core.triggers:
         raise GenerationError("the dump program does not end as meant")
-    return before, core.reports[len(before):]
+    return before, core.reports[len(before):], trace_lines(core.trace, TRACE_BUNDLES)
 
 
 def generate_flush_cases():
     dump = asm.assemble_file(os.path.join(CASES, "flush_dump.s"))
     dump_reports = None
+    dump_trace = None
     lines = []
     for rotation in range(1, FLUSH_ROTATIONS + 1):
         name = "flush_%d" % rotation
@@ -295,16 +388,18 @@ def generate_flush_cases():
                 for fill in (None, CHECK_FILL)]
         if any(run != runs[0] for run in runs):
             raise GenerationError("%s: the reports depend on the cause of the wait or on undefined state" % name)
-        before, after = runs[0]
-        if dump_reports is not None and after != dump_reports:
+        before, after, trace = runs[0]
+        if dump_reports is not None and (after, trace) != (dump_reports, dump_trace):
             raise GenerationError("%s: the registers after the stop differ from flush_1" % name)
         dump_reports = after
+        dump_trace = trace
         program = misima.program_packet(waiting)
         samples = misima.sample_packets(FLUSH_SAMPLES)
         write_case(name, [], program, samples, before, 0, 0, 0)
         lines.append("%s: %d reports before the wait, %d from the dump" % (name, len(before), len(after)))
-    write_case("flush_dump", [], misima.program_packet(dump), [], dump_reports, 0, 0, 0)
-    lines.append("flush_dump: %d reports, the same after every stopped program" % len(dump_reports))
+    write_case("flush_dump", [], misima.program_packet(dump), [], dump_reports, 0, 0, 0, dump_trace)
+    lines.append("flush_dump: %d reports and %d trace records, the same after every stopped program"
+                 % (len(dump_reports), len(dump_trace)))
     return lines
 
 
@@ -330,6 +425,18 @@ def main():
                      "".join(", " + note for note in notes)))
         for line in generate_flush_cases():
             print(line)
+
+        # The restart trace after stops at consecutive bundles of the old loop and of the detector
+        new_words = misima.program_packet(asm.assemble_file(os.path.join(CASES, "restart_new.s")))
+        old_words = misima.program_packet(asm.assemble_file(os.path.join(CASES, "restart_old.s")))
+        detector_words = misima.parameter_packet([THRESHOLD])
+        detector_words += misima.program_packet(asm.assemble_file(os.path.join(CASES, "detector.s")))
+        detector_words += misima.sample_packets(cases[0]["samples"][:4 * 48])
+        expected = trace_lines(run_case(new_words, False).trace, TRACE_BUNDLES)
+        for name, words, first in (("restart_old", old_words, 100), ("detector", detector_words, 300)):
+            if check_restart_trace(words, new_words, range(first, first + STOP_SWEEP)) != expected:
+                raise GenerationError("the restart trace after %s differs from the one from reset" % name)
+            print("restart_new: the same trace after %s stopped at %d consecutive bundles" % (name, STOP_SWEEP))
     except (GenerationError, misima.ModelError, asm.AsmError, RuntimeError) as error:
         print("error: %s" % error, file=sys.stderr)
         return 1

@@ -221,6 +221,9 @@ class Core:
         self.pinld_steps = []
         self.events = None
 
+        # Executed bundles and the register writes of each, since the last restart, None when not kept
+        self.trace = None
+
         # Words the report path still takes while the receiver holds rpt_ready low, None while it keeps up
         self.report_space = None
 
@@ -411,6 +414,8 @@ class Core:
         vector_writes.extend(self.pending.pop(self.step_count, []))
         vector_writes.sort(key=lambda write: write[0])
         collision = False
+        vectors_written = []
+        scalars_written = {}
         for register_file in (1, 2, 3):
             due = [write for write in vector_writes if write[1] >> 2 == register_file]
             if not due:
@@ -419,9 +424,11 @@ class Core:
                 collision = True
             _, code, value = due[0]
             self.vectors[register_file - 1][code & 3] = value
+            vectors_written.append((code, value))
         for register, value in scalar_writes:
             if register:
                 self.scalars[register] = value
+                scalars_written[register] = value
 
         # Scratchpad, bank conflict count and side effects
         bank_conflict = store is not None and load is not None and (store[0] & 1) == (load & 1)
@@ -446,6 +453,13 @@ class Core:
             self.triggers += 1
         if self.events is not None:
             self.events.append((address, collision, broadcast_conflict, bank_conflict))
+
+        # Trace the bundle, then its scalar writes (S2's alone where both slots write one register) and the
+        # write of each vector register file
+        if self.trace is not None:
+            self.trace.append(("bundle", address, None))
+            self.trace.extend(("scalar", register, value) for register, value in scalars_written.items())
+            self.trace.extend(("vector", code, value) for code, value in vectors_written)
 
         # Fetch order with two delay slots
         if self.is_self_jump(address):
@@ -479,6 +493,8 @@ class Core:
         self.halted = False
         self.pc = 0
         self.sample_index = 0
+        if self.trace is not None:
+            self.trace = []
 
 
 class Misima:
@@ -555,10 +571,12 @@ class Misima:
         return self.core
 
 
-def run_stream(words, lanes=4, fill=None, max_bundles=1000000, record_events=False):
+def run_stream(words, lanes=4, fill=None, max_bundles=1000000, record_events=False, record_trace=False):
     machine = Misima(lanes, fill, max_bundles)
     if record_events:
         machine.core.events = []
+    if record_trace:
+        machine.core.trace = []
     machine.feed_words(words)
     return machine.finish()
 

@@ -262,6 +262,33 @@ def test_flush():
         check("load in flight dropped (%s)" % what, got[3], (77, 0))
 
 
+def test_trace():
+    print("trace after a restart")
+    source = """
+        addi r1, r0, #1000        | addi r2, r0, #-900
+        spread v1.0, r1, r2
+        vcml v3.0, v1.0, v1.0     | vstore r0, v1.0
+        j skip                    | vload v2.0, r0
+        addi r3, r0, #1           | addi r3, r0, #2
+        addi r4, r0, #9
+        addi r5, r0, #100
+skip:   addi r5, r0, #7
+    """ + END
+    words = misima.program_packet(asm.assemble_text(source))
+    core = misima.run_stream(words * 2, record_trace=True)
+    value = ((1000, -900),) * 4
+    product = (misima.complex_multiply(value[0], value[0], False),) * 4
+    expected = [("bundle", 0, None), ("scalar", 1, 1000), ("scalar", 2, -900),
+                ("bundle", 1, None), ("vector", 4, value),
+                ("bundle", 2, None),
+                ("bundle", 3, None),
+                ("bundle", 4, None), ("scalar", 3, 2), ("vector", 8, value), ("vector", 12, product),
+                ("bundle", 5, None), ("scalar", 4, 9),
+                ("bundle", 7, None), ("scalar", 5, 7)]
+    check("S2 wins r3, load and multiply on time", core.trace[:len(expected)], expected)
+    check("trace starts again at the second restart", core.trace.count(("bundle", 0, None)), 1)
+
+
 def test_lanes():
     print("lanes")
     source = """
@@ -277,7 +304,7 @@ def test_lanes():
 
 def main():
     for test in (test_complex_multiply, test_running_sum, test_modi, test_branches, test_write_priority,
-                 test_scratchpad_and_index, test_parser, test_flush, test_lanes):
+                 test_scratchpad_and_index, test_parser, test_flush, test_trace, test_lanes):
         try:
             test()
         except (misima.ModelError, asm.AsmError, IndexError) as error:

@@ -1,8 +1,52 @@
 // Misima-SYNC top-level testbench
 
+// What the core monitor sees inside the design. Only the project's own simulator runs compile the monitor
+// and bind it in, because the sign-off runs, netlists included, see the ports alone.
+package core_monitor_results;
+  localparam int VALUE_BITS = 128;
+  localparam int RECORD_BITS = 16 + VALUE_BITS;
+  localparam int TRACE_LIMIT = 64;
+  localparam logic [3:0] RECORD_BUNDLE = 4'd1;
+  localparam logic [3:0] RECORD_SCALAR = 4'd2;
+  localparam logic [3:0] RECORD_VECTOR = 4'd3;
+  localparam logic [3:0] RECORD_NO_BUNDLE = 4'd4;
+  localparam int COVERED_WAITS = 3;
+  localparam int COVERED_WAIT[COVERED_WAITS] = '{1, 2, 50};
+
+  typedef struct packed {
+    logic [15:0] cycles;
+    logic [7:0]  address;
+    logic [7:0]  queued;
+    logic        load;
+    logic        multiply;
+  } pinld_wait_t;
+
+  bit bound = 1'b0;
+
+  // Records since the last restart, of at most TRACE_LIMIT bundles
+  logic [RECORD_BITS-1:0] trace[$];
+  int traced_bundles = 0;
+  int restarts = 0;
+
+  // The last bundle that left EX before each stop, and the bundles run since the restart before it
+  int stop_addresses[$];
+  int stop_bundles[$];
+
+  // Every pinld that left EX, with its wait for samples, the samples queued when it began and what was in
+  // flight throughout, and the counts of the covered waits behind a load and behind multiplies alone.
+  // The monitor updates the counts with nonblocking assignments, so that the main sequence can poll them
+  // at a rising edge without a race.
+  pinld_wait_t waits[$];
+  int pinld_done = 0;
+  int load_hits[COVERED_WAITS] = '{0, 0, 0};
+  int multiply_hits[COVERED_WAITS] = '{0, 0, 0};
+endpackage
+
 module misima_sync_tb;
   timeunit 1ns;
   timeprecision 1ps;
+
+  import core_monitor_results::*;
 
   localparam int LANES = 4;
   localparam int WORDS_PER_VECTOR = LANES / 2;
@@ -12,6 +56,8 @@ module misima_sync_tb;
   localparam int HEX_DEPTH = 65536;
   localparam logic [67:0] HEX_EMPTY = 68'h8_0000_0000_0000_0000;
   localparam int MAX_ERRORS = 20;
+  localparam int TRACE_DEPTH = 4096;
+  localparam logic [RECORD_BITS-1:0] TRACE_EMPTY = {4'hf, {(RECORD_BITS - 4){1'b0}}};
 
   // packet kinds and operation codes
   localparam logic [3:0] KIND_SAMPLES = 4'd1;
@@ -74,6 +120,7 @@ module misima_sync_tb;
 
   // run options
   string test_name = "workload";
+  string vector_folder = "tests/vectors";
   int seed = 1;
   real period_ns = 1.111;
   realtime high_time;
@@ -143,6 +190,8 @@ module misima_sync_tb;
     logic [63:0] reports[$];
     logic [15:0] parameter_values[16];
     bit parameter_written[16];
+    logic [RECORD_BITS-1:0] trace[$];
+    int trace_bundles;
   endclass
 
   logic [67:0] hex_words [HEX_DEPTH];
@@ -163,8 +212,38 @@ module misima_sync_tb;
     end
   endtask
 
+  // read the trace of a case after its restart
+  logic [RECORD_BITS-1:0] trace_words [TRACE_DEPTH];
+
+  task automatic read_trace(input string path, input vector_case c);
+    logic [3:0] kind;
+    for (int i = 0; i < TRACE_DEPTH; i++)
+      trace_words[i] = TRACE_EMPTY;
+    $readmemh(path, trace_words);
+    c.trace_bundles = 0;
+    for (int i = 0; i < c.info[7]; i++) begin
+      kind = trace_words[i][RECORD_BITS-1 -: 4];
+      if (trace_words[i] === TRACE_EMPTY || $isunknown(trace_words[i])) begin
+        fail($sformatf("%s: %0d records read, %0d expected", path, i, c.info[7]));
+        finish_run();
+      end
+      if (kind != RECORD_BUNDLE && kind != RECORD_SCALAR && kind != RECORD_VECTOR) begin
+        fail($sformatf("%s: record %0d has the unknown kind %0d", path, i, kind));
+        finish_run();
+      end
+      c.trace.push_back(trace_words[i]);
+      if (kind == RECORD_BUNDLE)
+        c.trace_bundles++;
+    end
+    if (c.info[7] < TRACE_DEPTH && trace_words[c.info[7]] !== TRACE_EMPTY) begin
+      fail($sformatf("%s: more than the %0d records its info file gives", path, c.info[7]));
+      finish_run();
+    end
+  endtask
+
   task automatic load_case(input string name, output vector_case loaded);
     string base;
+    string traced;
     int length;
     int address;
     vector_case c;
@@ -174,7 +253,7 @@ module misima_sync_tb;
       c.parameter_values[p] = 16'h0;
       c.parameter_written[p] = 1'b0;
     end
-    base = {"tests/vectors/", name};
+    base = {vector_folder, "/", name};
 
     // read the counts
     read_hex({base, ".info.hex"}, 8);
@@ -228,8 +307,15 @@ module misima_sync_tb;
         c.reports.push_back(hex_words[i][63:0]);
     end
 
-    $display("load %s: %0d program words, %0d parameter words, %0d samples, %0d reports, %0d triggers",
-             name, c.info[0], c.info[1], 2 * c.payload.size(), c.info[3], c.info[4]);
+    // read the trace after the restart
+    traced = "";
+    if (c.info[7] > 0) begin
+      read_trace({base, ".trace.hex"}, c);
+      traced = $sformatf(", %0d trace records of %0d bundles", c.info[7], c.trace_bundles);
+    end
+
+    $display("load %s: %0d program words, %0d parameter words, %0d samples, %0d reports, %0d triggers%s",
+             name, c.info[0], c.info[1], 2 * c.payload.size(), c.info[3], c.info[4], traced);
     loaded = c;
   endtask
 
@@ -742,6 +828,97 @@ module misima_sync_tb;
     $display("%s:%s", what, line);
   endtask
 
+  // core monitor, required where the bench is built with it
+`ifdef CORE_MONITOR
+  localparam bit MONITOR_BUILT = 1'b1;
+`else
+  localparam bit MONITOR_BUILT = 1'b0;
+`endif
+
+  bit monitor_on = 1'b0;
+  int traced_restarts = 0;
+  int traced_addresses = 0;
+  int traced_writes = 0;
+
+  function automatic string describe_record(input logic [RECORD_BITS-1:0] entry);
+    logic [3:0] kind;
+    logic [3:0] register;
+    kind = entry[RECORD_BITS-1 -: 4];
+    register = entry[RECORD_BITS-5 -: 4];
+    case (kind)
+      RECORD_BUNDLE: return $sformatf("bundle %0d", entry[VALUE_BITS +: 8]);
+      RECORD_SCALAR: return $sformatf("r%0d = %h", register, entry[15:0]);
+      RECORD_VECTOR: return $sformatf("v%0d.%0d = %h", register[3:2], register[1:0], entry[VALUE_BITS-1:0]);
+      RECORD_NO_BUNDLE: return "writes with no bundle in EX";
+      default: return $sformatf("record %h", entry);
+    endcase
+  endfunction
+
+  // compare the bundles and register writes since the last restart with the model's trace
+  task automatic check_trace(input vector_case c, input string what);
+    int start;
+    int bundle;
+    int mismatches;
+    int writes;
+    if (c.trace.size() == 0) begin
+      fail($sformatf("%s: %s has no trace to check against", what, c.name));
+      return;
+    end
+    start = cycle;
+    while (traced_bundles <= c.trace_bundles) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: %0d bundles left EX after the restart, the trace of %s has %0d", what, traced_bundles,
+                       c.name, c.trace_bundles));
+        return;
+      end
+      @(posedge clk);
+    end
+    bundle = 0;
+    mismatches = 0;
+    writes = 0;
+    foreach (c.trace[i]) begin
+      if (c.trace[i][RECORD_BITS-1 -: 4] == RECORD_BUNDLE)
+        bundle++;
+      else
+        writes++;
+      if (trace[i] !== c.trace[i]) begin
+        if (mismatches < 4)
+          fail($sformatf("%s: trace record %0d, in bundle %0d after the restart: %0s, the model gives %0s", what, i,
+                         bundle, describe_record(trace[i]), describe_record(c.trace[i])));
+        mismatches++;
+      end
+    end
+    if (trace[c.trace.size()][RECORD_BITS-1 -: 4] != RECORD_BUNDLE) begin
+      fail($sformatf("%s: %0s after the last traced bundle, where the model writes nothing more", what,
+                     describe_record(trace[c.trace.size()])));
+      mismatches++;
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("%s: %0d trace records differ from %s.trace.hex", what, mismatches, c.name));
+      return;
+    end
+    traced_restarts++;
+    traced_addresses += c.trace_bundles;
+    traced_writes += writes;
+    $display("%s: the first %0d bundles and their %0d register writes match the trace of %s", what, c.trace_bundles,
+             writes, c.name);
+  endtask
+
+  // wait lengths of the pinlds from a record on, as cycles x count
+  function automatic string wait_summary(input int first);
+    int count[int];
+    string line;
+    for (int i = first; i < waits.size(); i++)
+      count[int'(waits[i].cycles)]++;
+    line = "";
+    foreach (count[length]) begin
+      if (line.len() > 0)
+        line = {line, ", "};
+      line = {line, $sformatf("%0d x%0d", length, count[length])};
+    end
+    return line;
+  endfunction
+
   // run: workload
   task automatic run_workload();
     vector_case c;
@@ -948,7 +1125,9 @@ module misima_sync_tb;
   task automatic stall_paced(input vector_case c, input int period, input int loop_cycles);
     int release_cycles[$];
     int base;
+    int first;
     reset_block(2, 1'b0, 1'b1);
+    first = waits.size();
     start_case(c);
     wait_source($sformatf("%s program", c.name), 2000);
     base = cycle + 40;
@@ -957,15 +1136,92 @@ module misima_sync_tb;
     push_sample_packets(c.payload, 0, c.payload.size(), c.payload.size(), release_cycles);
     end_case(c, $sformatf("%s with a vector every %0d cycles (pinld waits about %0d)", c.name, period,
                           period - loop_cycles), case_limit(c) + 100 * c.payload.size());
+    if (monitor_on)
+      $display("stall: pinld waits in cycles: %0s", wait_summary(first));
+  endtask
+
+  // Release each vector a fixed delay after the pinld before it leaves EX. A vector released d cycles after
+  // that edge lets the next pinld leave EX d + WORDS_PER_VECTOR + 2 edges after it, because the sequence sees
+  // the monitor's count one edge late, the first word is taken d edges after that and the others one an edge,
+  // the last enters the queue at the next edge, and the freeze ends at the edge after. Without a wait the
+  // next pinld leaves EX the model's cycles a vector (info word 6) after the one before, so every pinld from
+  // the second waits exactly the target.
+  task automatic stall_exact(input vector_case c, input int target, input bit load, input bit multiply);
+    int vectors;
+    int first;
+    int delay;
+    int start;
+    int exact;
+    int queued;
+    string what;
+    string inflight;
+    string unit;
+
+    vectors = c.payload.size() / WORDS_PER_VECTOR;
+    unit = "cycles";
+    if (target == 1)
+      unit = "cycle";
+    what = $sformatf("%s with pinld waits of exactly %0d %s", c.name, target, unit);
+    delay = target + c.info[6] - WORDS_PER_VECTOR - 2;
+    if (c.info[6] == 0 || delay < 0) begin
+      fail($sformatf("%s: no release delay for a loop of %0d cycles a vector", what, c.info[6]));
+      return;
+    end
+
+    // send each vector once the pinld before it has left EX
+    reset_block(2, 1'b0, 1'b1);
+    start_case(c);
+    wait_source($sformatf("%s program", c.name), 2000);
+    first = waits.size();
+    push_word(header_word(KIND_SAMPLES, 1'b0, c.payload.size(), 0), 0);
+    for (int v = 0; v < vectors; v++) begin
+      if (v > 0) begin
+        start = cycle;
+        while (pinld_done < first + v) begin
+          if (cycle - start > 20000) begin
+            fail($sformatf("%s: pinld %0d never completed", what, v - 1));
+            finish_run();
+          end
+          @(posedge clk);
+        end
+      end
+      for (int w = 0; w < WORDS_PER_VECTOR; w++)
+        push_word({4'h0, c.payload[v * WORDS_PER_VECTOR + w]}, w == 0 && v > 0 ? cycle + delay : 0);
+    end
+    end_case(c, what, case_limit(c) + 100 * c.payload.size());
+
+    // every pinld from the second waited exactly, with the loads and multiplies of the program in flight
+    if (waits.size() < first + vectors) begin
+      fail($sformatf("%s: %0d pinld completed, %0d expected", what, waits.size() - first, vectors));
+      return;
+    end
+    queued = target < WORDS_PER_VECTOR ? 2 * (WORDS_PER_VECTOR - target) : 0;
+    exact = 0;
+    for (int i = 1; i < vectors; i++) begin
+      if (int'(waits[first + i].cycles) != target || int'(waits[first + i].queued) != queued ||
+          waits[first + i].load != load || waits[first + i].multiply != multiply)
+        fail($sformatf("%s: pinld %0d at %0d waited %0d cycles from %0d samples queued, load %0b and multiply %0b in flight",
+                       what, i, waits[first + i].address, waits[first + i].cycles, waits[first + i].queued,
+                       waits[first + i].load, waits[first + i].multiply));
+      else
+        exact++;
+    end
+    inflight = load ? "a load and multiplies" : "multiplies alone";
+    $display("stall: %0d pinld waited exactly %0d %s from %0d samples queued, %s in flight, released %0d cycles after the pinld before",
+             exact, target, unit, queued, inflight, delay);
+    $display("stall: pinld waits in cycles: %0s", wait_summary(first));
   endtask
 
   task automatic run_stall();
     vector_case c;
+    vector_case stall_case;
     int periods[$];
-    int waits[$];
+    int multiply_waits[$];
+    int targets[$];
     int loop_cycles;
 
     load_case("stall", c);
+    stall_case = c;
     stall_measure(c, loop_cycles);
     if (loop_cycles > 0)
       for (int p = loop_cycles - 1; p <= loop_cycles + 4; p++)
@@ -985,17 +1241,42 @@ module misima_sync_tb;
       fail("stall: no loop period measured for stall_multiply");
       finish_run();
     end
-    waits = '{0, 1, 2, 5, 50};
-    foreach (waits[k])
-      stall_paced(c, loop_cycles + waits[k], loop_cycles);
+    multiply_waits = '{0, 1, 2, 5, 50};
+    foreach (multiply_waits[k])
+      stall_paced(c, loop_cycles + multiply_waits[k], loop_cycles);
+    if (!monitor_on)
+      return;
+
+    // exact waits behind a load and a multiply, and behind multiplies alone
+    targets = '{1, 2, 50};
+    foreach (targets[k])
+      stall_exact(stall_case, targets[k], 1'b1, 1'b1);
+    targets = '{1, 2, 5, 50};
+    foreach (targets[k])
+      stall_exact(c, targets[k], 1'b0, 1'b1);
+
+    // each covered wait occurred
+    for (int k = 0; k < COVERED_WAITS; k++) begin
+      if (load_hits[k] == 0)
+        fail($sformatf("stall: the cover of an exact %0d-cycle pinld wait with a load in flight was never hit",
+                       COVERED_WAIT[k]));
+      if (multiply_hits[k] == 0)
+        fail($sformatf("stall: the cover of an exact %0d-cycle pinld wait with multiplies alone in flight was never hit",
+                       COVERED_WAIT[k]));
+    end
+    $display("stall: exact pinld waits of 1, 2 and 50 cycles, %0d, %0d and %0d behind a load, %0d, %0d and %0d behind multiplies alone",
+             load_hits[0], load_hits[1], load_hits[2], multiply_hits[0], multiply_hits[1], multiply_hits[2]);
   endtask
 
   // run: restart
   task automatic sweep_restart(input vector_case old_case, input vector_case new_case, input int lead_words,
-                               input int offset);
+                               input int offset, output int stop_address);
     int stop_cycle;
     int start;
     int header_cycle;
+    int first_stop;
+    int first_restart;
+    string what;
 
     reset_block(2, 1'b0, 1'b1);
     foreach (old_case.reports[i])
@@ -1023,19 +1304,61 @@ module misima_sync_tb;
       end
       header_cycle = in_ready_rise_cycle + 2 + offset;
     end
+    first_stop = stop_addresses.size();
+    what = $sformatf("%s stopped at offset %0d", old_case.name, offset);
     push_words(new_case.program_words, header_cycle);
     push_words(new_case.sample_words, 0);
-    wait_reports($sformatf("%s stopped at offset %0d", old_case.name, offset), case_limit(new_case));
+
+    // count the restarts from the stop, which comes long before the new program's last word
+    start = cycle;
+    while (monitor_on && stop_addresses.size() == first_stop && cycle - start < 2000)
+      @(posedge clk);
+    first_restart = restarts;
+    wait_reports(what, case_limit(new_case));
     wait_cycles(50);
     $display("restart: %s stopped at cycle %0d (offset %0d), %0d old and %0d new reports matched", old_case.name,
              header_cycle, offset, prefix_reports, matched_reports);
+
+    // the stop position and the new program's bundles and writes
+    stop_address = -1;
+    if (!monitor_on)
+      return;
+    if (stop_addresses.size() != first_stop + 1 || restarts != first_restart + 1) begin
+      fail($sformatf("%s: %0d stops and %0d restarts seen, 1 of each expected", what,
+                     stop_addresses.size() - first_stop, restarts - first_restart));
+      return;
+    end
+    stop_address = stop_addresses[first_stop];
+    if (stop_bundles[first_stop] == 0)
+      fail($sformatf("%s: no bundle of the old program left EX before the stop", what));
+    $display("restart: the last old bundle to leave EX was %0d, after %0d bundles", stop_address,
+             stop_bundles[first_stop]);
+    check_trace(new_case, what);
   endtask
+
+  // print the stop positions of a sweep, as address x count
+  function automatic string position_summary(input int positions[int]);
+    string line;
+    line = "";
+    foreach (positions[address]) begin
+      if (line.len() > 0)
+        line = {line, ", "};
+      line = {line, $sformatf("%0d x%0d", address, positions[address])};
+    end
+    return line;
+  endfunction
 
   task automatic run_restart();
     vector_case old_case;
     vector_case new_case;
     vector_case detector;
     logic [67:0] words[$];
+    int position;
+    int positions[int];
+    int lowest;
+    int highest;
+    int first_stop;
+    int first_restart;
 
     load_case("restart_old", old_case);
     load_case("restart_new", new_case);
@@ -1043,12 +1366,30 @@ module misima_sync_tb;
     ready_mode = READY_HIGH;
 
     // stop the free-running old loop at 20 consecutive cycles
-    for (int offset = 0; offset < 20; offset++)
-      sweep_restart(old_case, new_case, 0, offset);
+    for (int offset = 0; offset < 20; offset++) begin
+      sweep_restart(old_case, new_case, 0, offset, position);
+      positions[position]++;
+    end
+
+    // every bundle of the old loop was the last to leave EX before exactly one stop
+    if (monitor_on) begin
+      void'(positions.first(lowest));
+      void'(positions.last(highest));
+      if (old_case.info[6] == 0 || positions.num() != old_case.info[6] || highest - lowest + 1 != old_case.info[6])
+        fail($sformatf("restart: stops after %0d of the %0d loop bundles (%0s)", positions.num(), old_case.info[6],
+                       position_summary(positions)));
+      $display("restart: the old loop stopped after each of its %0d bundles, %0d to %0d", positions.num(), lowest,
+               highest);
+    end
 
     // stop the detector loop at 20 consecutive cycles after a pinld
-    for (int offset = 0; offset < 20; offset++)
-      sweep_restart(detector, new_case, 48, offset);
+    positions.delete();
+    for (int offset = 0; offset < 20; offset++) begin
+      sweep_restart(detector, new_case, 48, offset, position);
+      positions[position]++;
+    end
+    if (monitor_on)
+      $display("restart: the detector stopped after bundles %0s", position_summary(positions));
 
     // write the new program without a restart, then restart it with an empty program packet
     $display("restart: program write without restart in the loop, then a restart packet");
@@ -1057,20 +1398,28 @@ module misima_sync_tb;
       prefix_words.push_back(old_case.reports[i]);
     push_words(old_case.program_words, 0);
     wait_source("restart old program", 2000);
+    first_stop = stop_addresses.size();
     words = new_case.program_words;
     words[0][59] = 1'b0;
     push_words(words, last_take_cycle + 107);
     push_sample_packets(detector.payload, 0, 10, 10, no_release);
+    while (monitor_on && stop_addresses.size() == first_stop && !source_empty())
+      @(posedge clk);
+    first_restart = restarts;
     wait_source("restart stopped core", 2000);
     wait_cycles(400);
     if (prefix_closed || matched_reports > 0)
       fail("restart: the core reported after a program write without restart");
+    if (monitor_on && restarts != first_restart)
+      fail("restart: the core restarted after a program write without restart");
     trigger_count = 0;
     foreach (new_case.reports[i])
       expect_report(new_case.reports[i], '1);
     push_word(header_word(KIND_PROGRAM, 1'b1, 0, 0), 0);
     push_words(new_case.sample_words, 0);
     end_case(new_case, "restart_new after a restart packet", case_limit(new_case));
+    if (monitor_on)
+      check_trace(new_case, "restart_new after a restart packet");
 
     // samples sent while stopped are counted
     clear_checks();
@@ -1114,8 +1463,13 @@ module misima_sync_tb;
         wait_source($sformatf("%s, dump program", what), 2000);
         ready_mode = READY_HIGH;
         end_case(dump, $sformatf("%s, then stopped", what), case_limit(dump));
+        if (monitor_on)
+          check_trace(dump, $sformatf("%s, then stopped", what));
       end
     end
+    if (monitor_on)
+      $display("restart: %0d restarts traced, %0d executed addresses and %0d register writes checked against the model",
+               traced_restarts, traced_addresses, traced_writes);
   endtask
 
   // run: report
@@ -1403,6 +1757,7 @@ module misima_sync_tb;
   // main sequence
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("vectors=%s", vector_folder));
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     $display("%s: seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
@@ -1410,6 +1765,13 @@ module misima_sync_tb;
     // power-on reset of four edges
     while (reset_edges_left > 0 || reset_history != 2'b11)
       @(posedge clk);
+
+    // the core monitor, bound in where the bench is built with it
+    monitor_on = bound;
+    if (MONITOR_BUILT && !monitor_on)
+      fail("the bench was built with CORE_MONITOR, but no core monitor is bound into misima_sync");
+    if (!monitor_on)
+      $display("%s: no core monitor, so pinld waits and restart traces are not checked", test_name);
 
     case (test_name)
       "workload": run_workload();
