@@ -145,7 +145,7 @@ Outcome
 
 No stage was changed. The one-net markers are shown by the GDS to be a misreading. The two-net markers are
 geometry that the router builds at its window seams and that meets the technology LEF's spacing, and the kit's
-deck finds no error in any of the die's windows (run 11). The pictures are written by
+deck finds no error outside the stock rules in any of the die's windows (run 11). The pictures are written by
 ``scripts/marker_picture.py`` from the GDS.
 
 Not done: the two-net markers were not routed again to see whether the router avoids them, and the kit's design
