@@ -106,7 +106,8 @@ Each check below was run once on a bad input and seen to fail, as the table says
 input is part of continuous integration (``make -C flow check-fault``). ``make bench-faults`` plants the faults of
 the restart trace, stop positions, restart bit, exact waits, wait covers and core monitor again, each in its own
 copy of the vectors or of the testbench under ``build/bench_faults``, and fails unless every run fails with its
-expected line. It builds the testbench five times and takes about an hour. The others were run once by hand.
+expected line. It builds the testbench five times, four of them side by side, and takes about 30 minutes. The
+others were run once by hand.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,15 @@ expected line. It builds the testbench five times and takes about an hour. The o
      - a DEF without the power grid
    * - Leakage recovery (``flow/vt_recovery.tcl``)
      - a copy that looked the held registers up by their escaped names (960 cells not found)
+   * - Abstract (``scripts/check_lef.py``)
+     - a copy of the LEF with the pin ``in_data[0]`` moved 0.48 um north
+   * - Timing views (``scripts/check_liberty.py``)
+     - a copy of the SS view with a setup value of ``rpt_ready`` changed
+   * - DRC of the windows that sign-off never draws (``scripts/drc_windows.py``)
+     - two M3 squares of 100 nm drawn 8 nm apart in the keep-out
+
+Nine bad inputs also stand as ``[[fault]]`` entries in the sign-off configuration, and its ``faults`` check plants
+each again in a copy of the project on every whole run. They are a placed cell in the keep-out (floorplan check),
+a scan enable tied low in the netlist (scan shift), ``rpt_valid`` left unreset (four-state reset check), a late
+SRAM clock (skew), an SLVT netlist (Vt mix), typical libraries without LVT (leakage), the moved LEF pin, the
+changed setup value and the M3 spacing error.

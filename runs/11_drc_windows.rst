@@ -5,8 +5,9 @@ Run 11: the DRC deck on every window of the die
 Sign-off's drc check runs the platform's KLayout deck on 36 of the die's 176 windows (a 16 x 11 grid of 9.52 x
 9.23 um cells), and ``--seed`` draws another set. This run finds which windows the seeds reach, runs the check in
 full on a set of seeds that reaches all of them, and checks the windows that no seed draws with the same deck by a
-script of the project's own. The database is the final design of the build at commit ``b5a8793`` (GDS sha256
-``11270e55...``), whose layout is the same as that of run 13.
+script of the project's own. The database is the final design of the build at commit ``b5a8793``. Its DEF is
+the same file as that of run 13, and KLayout's layout comparison finds no difference between the two GDS files,
+which differ only in their time stamps.
 
 Windows drawn
 =============
