@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 11: the DRC deck on every window of the die
-==============================================
+===============================================
 
 Sign-off's drc check runs the platform's KLayout deck on 36 of the die's 176 windows (a 16 x 11 grid of 9.52 x
 9.23 um cells), and ``--seed`` draws another set. This run finds which windows the seeds reach, runs the check in

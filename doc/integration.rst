@@ -1,0 +1,454 @@
+=============================
+Misima-SYNC integration notes
+=============================
+
+``misima_sync`` is the packet-detection and coarse-timing processor of one receive chain of the modem. It is
+hardened as one flat ASAP7 macro that runs at 900 MHz at the SS corner, takes samples and configuration packets on
+a 64-bit stream on its west edge, and sends detection reports and a start-of-packet trigger on its east edge. The
+chip has two copies, one for each receive chain, and they share nothing. Each copy has its own clock, reset,
+streams, scan ports, supply straps and monitor keep-out, so you can clock, reset and test each one alone.
+
+What is seen at the ports is specified in the interface description (Misima-SYNC interface), and the function
+behind them in the Misima-SYNC specification. Every figure that comes from the layout is taken from run 13, the
+sign-off run of the released design on a clean build, and each table that holds one names its source.
+
+Placing the block
+=================
+
+The macro is ``misima_sync``, of LEF class ``BLOCK``. Its outline is 152.28 x 101.52 um (15,459.5 um2), fixed at
+RTL freeze and derived in the Floorplan and clocking section of the specification. The origin is the south-west
+corner, and every position in these notes is measured from it with the block in R0. Take the block's area from the
+outline, because the ``area`` attribute of the Liberty views (8,217.5 um2) counts the cells and macros only.
+
+You can place the block in R0, MY, MX or R180, since each keeps the layers' preferred directions. Never rotate it by
+90 degrees, because its M4 and M5 pins and its M8 and M9 straps would then run against the kit's routing
+directions. The kit's M4 and M5 tracks lie at 0.012 um plus multiples of 0.048 um. In R0 and MY every pin stays on
+them when the placed block's lower-left corner lies on a multiple of 0.048 um. MX and R180 move the M4 pins by half
+a track, so the corner's y must then be an odd multiple of 0.024 um. MY puts the input stream on the east edge and
+the keep-out in the north-west corner. The chip's M9 straps must also meet the block's own (see Power), which ties
+the corner's x to your M9 grid.
+
+Your router sees each copy only through the pins and obstructions of the abstract, and the last table under
+Monitor keep-out shows how much of each layer the abstract obstructs. ``make views`` writes the hand-off views into
+``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Use
+   * - Abstract
+     - ``misima_sync.lef``
+     - placement, pins and obstructions, the reference for the pin tables below
+   * - Layout
+     - ``misima_sync.gds``
+     - the chip's GDS merge
+   * - Timing
+     - ``misima_sync_ss.lib``, ``misima_sync_tt.lib``, ``misima_sync_ff.lib``
+     - chip timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - Netlist and parasitics
+     - ``misima_sync.v``, ``misima_sync_ss.spef``, ``misima_sync_tt.spef``, ``misima_sync_ff.spef``
+     - flat timing through the block and chip LVS (the three SPEF files hold the same extraction)
+   * - Constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the block's two modes
+   * - Vt report
+     - ``misima_sync_vt.txt``
+     - the netlist's Vt mix, and its leakage at TT before and after leakage recovery
+   * - Kernels
+     - ``kernels/*.s``, ``kernels/*.hex``, ``kernels/*.packet.hex``
+     - the testbench's kernel programs, the detector of the throughput and power runs among them, as source,
+       bundles and program packet
+   * - Manifest
+     - ``MANIFEST.txt``
+     - size and SHA-256 digest of every view, and the commit that it was built from
+
+The timing views were written with ``func.sdc`` less its port drivers (``build/flow/views/misima_sync_views.sdc``,
+which is not handed off). Both constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+sets the port budgets from the mean clock arrival, so your timer needs that file or its own equivalent.
+
+Pins
+====
+
+The signal pins sit on the west, east and south edges in bus order, and the north edge has none. The table gives
+the centre of each pin along its edge, on y for the west and east edges and on x for the south edge. Each pin is
+0.024 um wide and reaches 0.3 um into the block. The abstract is the reference. The table is written from the
+abstract of run 13 by ``scripts/pin_table.py``, whose command stands at the head of the generated
+``doc/integration_pins.rst``, so that you can write it again from a new abstract.
+
+.. include:: integration_pins.rst
+   :start-after: .. signal pins
+   :end-before: .. supply pins
+
+The west pins lie between the program memory and the scratchpad, and the east pins below the keep-out. Bring the
+decimation filter's wires to the west span and the modem controller's to the east span on M4, and bring ``clk``,
+``rst_n`` and the scan ports up from the south on M5. The south pins are spaced about 2 um apart and step aside
+where an M5 strap of the block's grid meets the edge, so their pitch varies a little.
+
+Power
+=====
+
+The supply pins are the block's M9 straps, 1.6 um wide, running from the south edge to the north edge. Each net
+has a strap every 8.0 um and the two nets alternate, as the table shows. The chip's M9 grid joins them at both
+ends, so your M9 straps must meet the block's straps in line, at the same x and width. Note that the straps reach
+0.009 um past the outline at both edges (the extent in the table).
+
+.. include:: integration_pins.rst
+   :start-after: .. supply pins
+   :end-before: .. obstructions
+
+The abstract also lists small shapes of ``VDD`` and ``VSS`` on lower layers where the block's own rails and straps
+end at its west, east and south edges (the last column). Connect the chip's grid on M9 only, because the IR
+analysis assumed no other feed.
+
+Static IR drop was analysed at TT with the workload's activity, with each rail fed only at the north and south ends
+of every M9 strap. That is 38 points a rail, each half a strap width inside the strap's end, listed in
+``flow/power_sources.txt`` and in the ``[power]`` table of ``signoff/misima_sync.toml``. The 3% limit per rail
+covers the block and the chip's grid together, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Limit per rail, block and chip together
+     - 3% of 0.7 V (21 mV)
+     - specification, Power grid
+   * - Drop inside the block, worse rail
+     - 1.61% (11.3 mV) on ``VDD``, an estimate; 1.23% (8.6 mV) on ``VSS``
+     - run 13, sign-off's IR check
+   * - Left for the chip's grid, from its supply to the strap ends
+     - 1.39% (about 9.7 mV)
+     - 3% less the block's drop
+   * - Block power at TT on the workload
+     - 33.1 mW, of which 25.4 mW in the SRAM macros, an estimate
+     - run 13, sign-off's power check
+
+Your grid must hold its own drop to every strap end within the 1.39% that is left, at the north and at the south
+end of every strap. A strap fed at one end only raises the block's share above the figure measured.
+
+Monitor keep-out
+================
+
+The north-east corner of the block, 40 x 30 um from (112.28, 71.52) to (152.28, 101.52) um, is reserved for the
+chip's thermal and process monitor. The layout holds no cell there and no wire or via on M1 to M7, so the monitor
+can use those layers and reach them across the north and east edges. The block's M8 and M9 straps cross the corner
+above it, carry ``VDD`` and ``VSS`` and are joined there by M8-to-M9 vias, so the monitor must stay on M7 and
+below. The tables are written from the routed DEF of run 13.
+
+.. include:: integration_pins.rst
+   :start-after: .. keep-out
+   :end-before: .. end of tables
+
+A placer or router that reads only the abstract can use the corner only on the layers that the abstract leaves
+free there. The table below gives, for each layer, the share of the outline and of the keep-out that the abstract
+of run 13 obstructs. It shows 0% in the keep-out on M1 to M7, so you can place and route the monitor from the
+abstract. M8 is obstructed where the block's straps cross the corner, and the M9 straps are supply pins.
+
+.. include:: integration_pins.rst
+   :start-after: .. obstructions
+   :end-before: .. keep-out
+
+Clock
+=====
+
+``clk`` is the block's only clock, with a period of 1,111 ps (900 MHz) in function and 10 ns (100 MHz) in scan
+shift. The block's own tree starts at a root buffer on the ``clk`` pin and reaches 5,641 registers and the six SRAM
+clock pins, each SRAM balanced with the registers. The port budgets count from the mean clock arrival at the
+block's registers, so balance the ``clk`` pin of each copy against the chip's registers that talk to it by the mean
+insertion delay below, at each corner. The Liberty views also carry the tree as the minimum and maximum clock tree
+paths of the ``clk`` pin, for tools that balance from those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay (ps)
+     - Range over the registers (ps)
+     - Skew (ps)
+     - SRAM clock pins from the mean (ps)
+   * - SS
+     - 224.2
+     - 209.0 to 240.4
+     - 31.4
+     - -9.8 to +1.4
+   * - TT
+     - 163.2
+     - 150.9 to 176.0
+     - 25.1
+     - -5.7 to +1.8
+   * - FF
+     - 130.0
+     - 118.8 to 140.5
+     - 21.7
+     - -3.7 to +1.8
+
+These figures come from run 13, measured by ``scripts/clock_skew.tcl`` on the routed design after leakage recovery,
+with the flow's extraction and against a bound of 40 ps. They are late arrivals, with the 5% OCV derate on the
+clock path. Sign-off's clock check of run 13 puts the mean arrival at the 217 registers that face the ports at
+204.6 ps at SS, 149.6 ps at TT and 119.6 ps at FF, and gives a skew of 27.9 ps. The port budgets
+below count from that mean, so balance to these figures.
+
+The block was closed with the margins below, set in ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
+jitter of the chip's clock at the ``clk`` pin must fit inside the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+   * - Setup uncertainty
+     - 30 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - On-chip variation, cells and nets
+     - 5% early and late
+   * - Derate on the SRAM macros, which have typical views only
+     - 10% early and late
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, so ``clk`` must run while it is low. One rising edge that samples
+``rst_n`` low resets the whole block. The registers of ``in_ready``, ``rpt_valid`` and ``rpt_trigger`` take
+``rst_n`` directly, and the rest of the block takes it through one register. The testbench's ``reset`` run checks
+resets of 1 and 5 cycles in mid-traffic and of 3 cycles inside a sample packet. ``rst_n`` is timed like any other
+input, with the budget given under Port budgets, and it has no asynchronous path. Each copy has its own ``rst_n``,
+so you can reset one receive chain while the other runs.
+
+Number the first edge that samples ``rst_n`` low as edge 0. If ``rst_n`` stays low for N edges, ``in_ready`` is
+high again at edge N + 2 and the first word can be taken there. After a one-cycle reset that is edge 3, and the
+testbench saw exactly this for N = 1 and N = 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - While ``rst_n`` is low
+     - After reset
+   * - ``in_ready``
+     - low from the first edge that samples ``rst_n`` low
+     - high from edge N + 2 on, and stays high while the core is stopped
+   * - ``in_valid``, ``in_first``, ``in_data``
+     - a word taken at the first edge that samples ``rst_n`` low is discarded, and no other word is taken
+     - words are discarded until the next header (``in_first`` high)
+   * - ``rpt_valid``
+     - low from the first edge that samples ``rst_n`` low, and a waiting report word is lost
+     - low until the program pushes a report
+   * - ``rpt_data``
+     - not reset, and may change while ``rpt_valid`` is low
+     - undefined until the first report, while ``rpt_valid`` is low (bits 33:32 are always 0)
+   * - ``rpt_trigger``
+     - low
+     - low until the program pulses it
+   * - ``rpt_ready``
+     - ignored
+     - takes effect only while ``rpt_valid`` is high
+   * - ``scan_en``
+     - held low
+     - held low
+
+After reset the core is stopped, the program memory, register files and scratchpad are undefined, and the
+parameters and counters are 0. Samples that arrive before a program starts are dropped and counted, so load a
+program before you send samples (see Loading a program). The full rules are in the Reset section of the
+Misima-SYNC specification and in the Where requests meet section of the interface description.
+
+Port budgets
+============
+
+The budgets below are set in ``constraints/func.sdc``. Each is the time that the chip may use outside the block,
+counted from the mean clock arrival at the block's registers, with 0 ps as the minimum for hold. The block was
+closed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, so a weaker driver or a
+heavier load takes time from your side. Every output comes straight from a register, and no input reaches an output
+without a register between them. The one exception is ``rpt_data[33:32]``, bits 1:0 of the sample index, which are
+always 0 at four lanes and are tied low by two ``TIELOx1_ASAP7_75t_R`` cells in the netlist of run 13, so the
+Liberty views give them no timing arc. ``scan_en`` has no arc either, because ``func.sdc`` holds it at 0. In scan
+shift every port has 4 ns, 40% of the 10 ns period.
+
+For the chip's own timing, use the Liberty views, whose arcs hold the block's side. The view check
+(``scripts/check_liberty.py``) times every port of the routed design and of the Liberty view at each corner, and
+it allows the view's slack to be at most 2 ps above and 10 ps below the routed design's. In run 13 the views stay
+between 0.53 ps above (setup of ``rpt_ready`` at SS) and 7.85 ps below (hold of ``rpt_ready`` at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside delay, maximum
+     - Logic behind the pin
+   * - ``in_valid``, ``in_first``, ``in_data``
+     - in
+     - 400 ps
+     - captured straight into the two-word input register
+   * - ``in_ready``
+     - out
+     - 400 ps
+     - a register computed from the next state of the input path, so it already counts a word taken at the same
+       edge
+   * - ``rpt_valid``, ``rpt_data``
+     - out
+     - 500 ps
+     - the report register
+   * - ``rpt_trigger``
+     - out
+     - 500 ps
+     - a register, pulsed for one cycle one cycle after a ``trig`` bundle leaves EX
+   * - ``rpt_ready``
+     - in
+     - 500 ps
+     - a few gates beside the east pins into the report register's load enable and the report queue's pop, which
+       leaves 1,111 - 500 - 30 = 581 ps inside the block less the register's setup
+   * - ``rst_n``
+     - in
+     - 500 ps
+     - one register at the boundary, and the registers of ``in_ready``, ``rpt_valid`` and ``rpt_trigger`` directly
+   * - ``scan_en``
+     - in
+     - 444.4 ps (40%), held low
+     - the scan multiplexer of every flop and the test enable of every clock gate, through a buffer tree
+   * - ``scan_in``
+     - in
+     - 444.4 ps (40%)
+     - the first flop of each chain
+   * - ``scan_out``
+     - out
+     - 444.4 ps (40%)
+     - the last flop of each chain
+
+``in_ready`` and ``rpt_ready`` take the budget of their edge because they belong to the same neighbour as the data.
+The handshakes are described in the Handshakes section of the interface description.
+
+Scan
+====
+
+Every register of the block is a mux-D scan flop on one of eight chains, stitched by placement after the first
+global placement. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The six SRAM macros are outside the
+chains. ``scan_en`` selects the scan input of every flop and opens every clock gate through its test enable, so
+every register shifts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - From input to output
+   * - 0
+     - 706
+     - not inverted
+   * - 1 to 7
+     - 705
+     - inverted
+
+Each flop shifts through its inverting output, so a chain with an odd number of flops inverts. The chains come
+from run 13, traced by ``scripts/scan_chains.py`` on the routed netlist, and hold 5,641 flops in all. A full load
+or unload takes 706 shift cycles, 7.06 us at 100 MHz. The shift simulation of run 13 shifted a pattern through
+every chain with ``rst_n`` held high.
+
+Shift at 100 MHz at most, with ``scan_en`` held high for the whole shift, as ``constraints/shift.sdc`` assumes.
+Neither mode times ``scan_en`` itself, since each holds it constant, so change it only while ``clk`` is stopped or
+in a cycle at the shift rate. The ``scan_en`` pin loads its driver with about 18 fF (17.4 fF at SS and 18.1 fF at
+FF in the Liberty views of run 13), so size its driver for that load. In function ``scan_en`` must stay low.
+
+Loading a program
+=================
+
+The block starts stopped, and everything it runs arrives in configuration packets on the input stream. A packet is
+a header word with ``in_first`` high followed by its payload, and the formats are given in the Streams section
+of the Misima-SYNC specification. Send the parameters first, then the program with its restart bit set, and then
+the samples. The program starts at address 0 in the cycle after its last bundle is written, and samples sent while
+the core is stopped are dropped.
+
+The detector of the kernel guide (Misima-SYNC kernels) gives a worked sequence. It reads one parameter, the
+threshold ``p0``, once at its start. ``model/asm.py tests/cases/detector.s --packet`` writes its program packet,
+and ``model/gen_vectors.py`` writes all three streams into ``tests/vectors`` (``detector.param.hex``,
+``detector.prog.hex`` and ``detector.samples.hex``), one word a line with ``in_first`` as bit 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - ``in_first``
+     - ``in_data``
+     - Meaning
+   * - 1
+     - 1
+     - ``0x3000_0001_0000_0000``
+     - parameter header: kind 3, one word, first parameter 0
+   * - 2
+     - 0
+     - ``0x0000_0000_0000_4000``
+     - ``p0`` = 0x4000, a threshold of 0.5
+   * - 3
+     - 1
+     - ``0x2800_006C_0000_0000``
+     - program header: kind 2, restart, 108 words, first bundle 0
+   * - 4
+     - 0
+     - ``0x8008_0000_0000_0000``
+     - bundle 0, bits 63:0
+   * - 5
+     - 0
+     - ``0x0000_0000_1900_0418``
+     - bundle 0, bits 95:64 in bits 31:0
+   * - 6 to 111
+     - 0
+     - two words for each bundle
+     - bundles 1 to 53, after which the core starts
+   * - 112
+     - 1
+     - ``0x1000_0040_0000_0000``
+     - sample header: kind 1, 64 words
+   * - 113
+     - 0
+     - ``0x0168_FFF5_FFA3_0041``
+     - samples (65, -93) in bits 31:0 and (-11, 360) in bits 63:32, real part first
+   * - 114 to 176
+     - 0
+     - sample words
+     - the other 63 words of the packet
+   * - 177 on
+     - 1, then 0
+     - sample packets
+     - 31 more packets, each a header and 64 words, the last one 16
+
+The detector reports through ``rpt_data``. Bits 63:32 of each word hold the sample index, bits 31:16 a tag and bits
+15:0 a value, as listed in the kernel guide. On the test input of 4,000 samples the first word is a heartbeat,
+``0x0000_0104_0104_0000``, and the first detection is ``0x0000_027C_0101_03FE`` with a pulse on ``rpt_trigger``.
+
+To change the threshold later, send a new parameter packet and then the program packet again with its restart bit
+set, since the detector reads ``p0`` only at its start. A program packet stops and flushes a running core at any
+time, as the Stop, flush and restart section of the specification describes, and the report words already
+completed are kept.
+
+Estimates
+=========
+
+The SRAM macros have typical timing and power views only. The figures below rest on them and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Why it is an estimate
+     - Source
+   * - IR drop of 1.61%, and so the 1.39% left for the chip
+     - each SRAM's power is a fixed 1.5 mW or 2.5 mW (``[power.macro_mw]`` in ``signoff/misima_sync.limits.toml``)
+       added to its typical view, and the activity comes from a simulation without cell delays
+     - run 13, sign-off's IR check
+   * - Power of 33.1 mW at TT, 25.4 mW of it in the SRAMs
+     - the same SRAM power figures
+     - run 13, sign-off's power check
+   * - Leakage at TT, 773.4 uW in the SRAMs against 9.43 uW in the cells
+     - the SRAMs' leakage comes from their typical views
+     - run 13, ``scripts/leakage.tcl``
+   * - Minimum period of 1,106.0 ps at SS in the Liberty views
+     - the SRAMs' typical delays are derated by 10% instead of being taken at SS and FF
+     - run 13, the SS Liberty view
+   * - Setup and hold slack of paths into and out of the SRAMs
+     - the same derate
+     - run 13, sign-off's timing check
+
+The port arcs of the Liberty views do not pass through an SRAM, so they are not estimates.
