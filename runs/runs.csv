@@ -9,3 +9,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 07_first_signoff,2026-12-21,f147878,sign-off,0.058,0.000,0.013,0,0,5807,"SIGNOFF PASS: 28 passed; IR 1.62%; power 33.1 mW; 46,508 placed cells"
 08_vt_recovery,2026-12-21,7515a88,sign-off groups,0.025,0.000,0.013,0,0,5807,"leakage recovery stage (uncommitted): 4,758 LVT cells to RVT; cell leakage at TT 12.41 to 9.83 uW; RVT 88.6%, LVT 11.4%; ten sign-off groups pass"
 09_recovered_signoff,2026-12-21,3fb9c89,sign-off,0.032,0.000,0.013,0,0,5807,"SIGNOFF PASS after the leakage recovery from a clean build; RVT 88.1%; cell leakage 9.99 uW at TT"
+10_router_drc_markers,2026-12-21,d9d5685,router check on the final DEF,n/a,n/a,n/a,0,0,n/a,"OpenROAD's router check in 48 tiles: 633 markers on detailed route, ECO and recovery alike; one-net markers a misreading shown by the GDS, 84 two-net markers at window seams pass the kit's deck"
+11_drc_windows,2026-12-21,b5a8793,sign-off drc on 14 seeds,n/a,n/a,n/a,0,0,5810,"140 of 176 windows drawn by seeds 1 to 120, all 14 runs pass; the other 36 (macros, keep-out, one corner) pass the project's window check with the platform deck"
+12_timing_correlation,2026-12-21,d9d5685,leakage recovery,n/a,n/a,n/a,0,n/a,n/a,"flow on sign-off's extraction within 1.4 ps of sign-off on the 200 worst setup endpoints; recovery margins 5 ps; cell leakage at TT 9.44 uW"
+13_release,2026-12-21,4a04734,sign-off and release,0.005,0.000,0.0146,0,0,5810,"SIGNOFF PASS from a clean checkout: 29 passed, faults 9 of 9, die area 15,459.5 um2 within the goal; RVT 88.7%; cell leakage 9.43 uW at TT; IR 1.61%; power 33.1 mW"
