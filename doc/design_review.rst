@@ -188,7 +188,7 @@ Findings of the project's own
        and the fetch unit each register one hold select for all their macros, because the select is a register
        output that reaches the read multiplexers long before the macros' data. The block has 12 flops fewer (5,641
        on the scan chains), and the outline is unchanged.
-     - the nine bench runs; the final netlist proved equal to synthesis and to the RTL (run 13)
+     - the nine bench runs; the final netlist proved equal to synthesis (run 13) and the placed netlist to the RTL
    * - P5
      - The exact ``pinld`` waits of 1, 2 and 50 cycles that R1 names cannot be seen at the ports.
      - minor
