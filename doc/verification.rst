@@ -99,6 +99,18 @@ and 50 cycles behind a load, and every such wait behind multiplies alone, prints
 marks each with a cover point. The ``stall`` run fails if any of these six counts is 0. The reports of every case
 are checked against the model as in the other runs.
 
+The monitor's checks have these limits:
+
+- The sign-off runs, those on the netlists included, check neither the waits nor the traces.
+- The monitor rebuilds the address of the bundle in EX from the fetch address with its own copy of the pipeline's
+  enables, so a fault in those enables that it copies is not seen.
+- The delay of 4 edges rests on a word entering the sample queue one edge after it is taken. The specification
+  implies that latency but does not state it.
+- The 20 stops in the detector loop are printed and not checked, and the restart-bit check shows that the core did
+  not restart, not that it stopped.
+- The cover points are not collected, because the testbench is not built for coverage. The six counts are the
+  check, and the 2-cycle counts are also reached once each by the full-rate runs.
+
 The project's own checks
 ========================
 
