@@ -28,6 +28,11 @@ layout = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(LOG
 # $(1): script
 openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)
 
+# Pictures with highlights need the viewer, drawn off screen. The viewer stays open after a script error, so
+# the run is timed out.
+# $(1): script, which ends in exit
+picture = QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) $(1)
+
 # Equivalence of the placed netlist with the source, scan shift held off and scan outputs removed
 # $(1): folder of the check, which must be a real path
 reference = cd $(ROOT) && $(SYNTH_TOOL) ref --top misima_sync -G LANES=$(LANES) --threads $(THREADS) \
