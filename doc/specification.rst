@@ -548,8 +548,8 @@ Clocking and test
 ``clk`` is the only clock. Clock gates (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper) serve each
 vector register entry, each slot's operand registers, each multiplier stage, each scalar register and the queue
 entries. Each gate's test enable is ``scan_en``, so every register shifts in scan mode. Scan uses mux-D scan flops
-in eight chains whose lengths differ by at most one, stitched by placement. The SRAM macros are outside the
-chains.
+in eight chains whose lengths differ by at most one, stitched by placement. The SRAM macros and the spare flops
+are outside the chains.
 
 Floorplan and clocking
 ======================
@@ -652,6 +652,104 @@ clocked with their registers.
      - 20 ps
 
 These figures were measured by ``scripts/clock_skew.tcl`` on the routed design of run 06.
+
+Spare cells
+-----------
+
+Spare cells let a later fix change the function by metal masks alone, with the base layers as they are. They are
+placed in clusters. Every cluster holds the same twelve gates and flops and two tie cells, all RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - Use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic, and with an inverter AND and OR
+   * - ``INVx2``
+     - 2
+     - inversion, and the select of a multiplexer
+   * - ``BUFx4``
+     - 1
+     - a longer or heavier net
+   * - ``AO21x1``
+     - 1
+     - AND-OR
+   * - ``AO22x1``
+     - 1
+     - 2:1 multiplexer, with an ``INVx2`` on the select, since the kit has no multiplexer cell
+   * - ``XOR2x1``
+     - 1
+     - comparison and parity
+   * - ``SDFHx1``
+     - 1
+     - a register bit
+   * - ``ICGx1``
+     - 1
+     - a clock gate for new registers
+   * - ``TIELOx1``
+     - 2
+     - ties, each holding half of the cluster's inputs low
+
+The gates have the x1 drive, which suits a local net, and the buffer is x4 for longer nets. They are RVT because they idle for the life of the chip. A fix on a path that needs LVT speed cannot get
+it from a metal change, so such a fix uses the buffer or two gates in parallel.
+
+Size
+~~~~
+
+The largest fix that should fit in metal is a 16-bit word of one lane selected or qualified anew inside one unit,
+with a register of control state and its clock gate. That takes 16 ``AO22x1`` or ``AO21x1`` gates, up to 16
+two-input gates, a few inverters and buffers, one flop and one clock gate, about 38 cells. It lies inside one unit,
+such as the operand registers of one vector slot, which cover about 50 x 37 um. Where the logic is dense, one cluster
+serves 164 um2, so such an area holds about eleven clusters. That is 22 AND-OR gates, 44 two-input gates and eleven
+flops and clock gates, enough for the fix with room for the gates that the cut wires need. Elsewhere one cluster
+serves 328 um2, which suits fixes of a few gates in the stream and report units.
+
+Placement
+~~~~~~~~~
+
+Clusters lie on a grid with a pitch of 19.008 um (352 sites) by 17.28 um (64 rows), from a first point at (9.504,
+8.64) um. Each grid point gets a cluster. The middle of a grid square gets one more where global placement has put
+at least 24 registers of the operand network (``u_operand_net``) and the complex multiplier (``u_complex_mul``) in
+that square. The vector ALUs have no registers of their own and are not counted directly. A cluster is three rows
+high and about 2.7 um wide. It is placed on the nearest free sites within 4 um of its point, and it is left out where
+no rows are within reach, which is the case on the macros, in their halos, in the keep-out and in the sliver beside
+it.
+
+From any point of a grid square, the nearest corner is at most (19.008 + 17.28) / 2 = 18.1 um away, counted along
+the routing directions. With the middle point too, the nearest cluster is at most 9.1 um away. A cell of a given type
+lies up to 1.3 um from the middle of its cluster, and a cluster can be moved from its point to find room. Every
+standard cell must therefore have a spare of each type within 21 um, and within 12 um in the squares that hold a
+middle cluster.
+
+Ties, clocks and names
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied low by one of the two tie cells of its cluster, so no input floats. A fix cuts the
+input's wire from the tie net and routes it to the new driver, and the tie net stays whole for the other inputs. The
+outputs are left open. The flop's clock pin is on the clock tree, so that a flop taken by a fix is already clocked at
+a balanced leaf, with known skew and hold. Hooking a flop onto the tree by metal would load a leaf that the tree was
+balanced without. The clock gate's clock, enable and test enable are tied low, and a fix connects its clock to the
+nearest leaf net of the tree. The spare flops are outside the scan chains, which are stitched before the spares are
+placed.
+
+Each spare is named ``spare_xNNyNN_TYPE_N``, where ``NN`` counts half pitches from the first grid point (even on a
+grid point, odd in a square's middle), ``TYPE`` is the cell's kind in lower case (``nand2``, ``tielo``) and ``N``
+numbers the cells of one kind in the cluster.
+
+Keeping them
+~~~~~~~~~~~~
+
+The spare stage runs after scan stitching and before detailed placement, so the clusters are fixed before the clock
+tree. Every spare is placed with the fixed status, so no later legalization moves it. Every spare except the flop,
+and every tie net, is marked don't-touch, so timing and hold repair, electrical repair and the leakage recovery leave
+them alone. The flop cannot be don't-touch, because the tree builder stops on a don't-touch sink. It has no timing
+path, since its inputs are tied and its output is open, so repair has nothing to change on it. The leakage recovery
+only swaps LVT cells. ``scripts/check_spares.py`` checks the placed and the final design against this section: every
+cluster's cells, its place on the grid, the reach of each type, the ties and the clock, and that every spare keeps
+its name, type and place from the spare stage into the final netlist and GDS.
 
 Timing margins
 --------------

@@ -7,6 +7,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 THREADS ?= 8
 LANES ?= 4
+PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 SHELL := /bin/bash
@@ -39,8 +40,8 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 export ROOT FLOW BUILD THREADS LANES PLATFORM_DIR RTL_LIST SDC_FUNC SDC_SHIFT
 export LIBS_SS LIBS_FF LIBS_MACRO LEFS DONT_USE
 
-.PHONY: all libs lint synth lanes8 floorplan pdn scan global stitch detail report picture check \
-	equivalence early signoff-early check-fault ci clean
+.PHONY: all libs lint synth lanes8 floorplan pdn scan global stitch spares detail report picture check \
+	equivalence early signoff-early check-fault check-spares check-spares-fault ci clean
 
 all: report picture check
 
@@ -88,6 +89,7 @@ pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 global: $(BUILD)/5_global.odb
 stitch: $(BUILD)/6_stitch.odb
+spares: $(BUILD)/6_spares.odb
 detail: $(BUILD)/7_detail.odb
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(SDC_FUNC) $(COMMON)
@@ -106,7 +108,10 @@ $(BUILD)/5_global.odb: $(BUILD)/4_scan.odb $(FLOW)/place_global.tcl $(SDC_FUNC) 
 $(BUILD)/6_stitch.odb: $(BUILD)/5_global.odb $(FLOW)/scan_stitch.tcl $(COMMON)
 	$(call layout,scan_stitch,6_stitch)
 
-$(BUILD)/7_detail.odb: $(BUILD)/6_stitch.odb $(FLOW)/place_detail.tcl $(SDC_FUNC) $(COMMON)
+$(BUILD)/6_spares.odb: $(BUILD)/6_stitch.odb $(FLOW)/spares.tcl $(COMMON)
+	$(call layout,spares,6_spares)
+
+$(BUILD)/7_detail.odb: $(BUILD)/6_spares.odb $(FLOW)/place_detail.tcl $(SDC_FUNC) $(COMMON)
 	$(call layout,place_detail,7_detail)
 
 # Reports, picture and the floorplan check of the placed design
@@ -118,10 +123,28 @@ $(REPORTS)/placed.txt: $(BUILD)/7_detail.odb $(FLOW)/report_placed.tcl $(LIBS_FF
 picture: $(BUILD)/misima_sync_placed.png
 
 $(BUILD)/misima_sync_placed.png: $(BUILD)/7_detail.odb $(FLOW)/picture.tcl
-	DEF=$(BUILD)/7_detail.def IMAGE=$@ $(call openroad,$(FLOW)/picture.tcl)
+	rm -f $@
+	DEF=$(BUILD)/7_detail.def IMAGE=$@ $(call picture,$(FLOW)/picture.tcl)
+	test -s $@
 
 check: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl
 	START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/7_detail.def $(call openroad,$(ROOT)/scripts/check_floorplan.tcl)
+
+# Spare cells against the floorplan's plan: each cluster's cells, the grid, the reach of each type and the ties
+SPARE_PLAN := --cluster NAND2x1=2,NOR2x1=2,INVx2=2,BUFx4=1,AO21x1=1,AO22x1=1,XOR2x1=1,SDFHx1=1,ICGx1=1,TIELOx1=2 \
+	--vt R --pitch 19.008,17.28 --origin 9.504,8.64 --reach 21 --dense-reach 12 --share 1,2 --keepout 40,30
+check_spares = $(PYTHON) $(ROOT)/scripts/check_spares.py --lef $(LEFS) $(SPARE_PLAN)
+
+check-spares: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_spares.py
+	$(check_spares) --def $(BUILD)/7_detail.def --start-def $(BUILD)/6_spares.def --netlist $(BUILD)/7_detail.v \
+		--report $(REPORTS)/spares_placed.txt
+
+# The spare check must fail on a copy of the placed DEF with one spare taken out
+check-spares-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_spares.py $(ROOT)/tests/faults/spare_removed.py
+	@mkdir -p $(BUILD)/fault
+	$(PYTHON) $(ROOT)/tests/faults/spare_removed.py --def $(BUILD)/7_detail.def --out $(BUILD)/fault/spare_removed.def
+	! $(check_spares) --def $(BUILD)/fault/spare_removed.def --report $(BUILD)/fault/spares.txt > $(BUILD)/fault/spares.log 2>&1
+	grep '^spares: FAIL every cluster holds 14 cells as planned' $(BUILD)/fault/spares.log
 
 # Equivalence of the placed netlist with the source
 EQUIVALENCE = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
@@ -159,7 +182,7 @@ recheck-floorplan: | $(BUILD)/4_scan.def $(BUILD)/7_detail.def
 	START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/7_detail.def $(call openroad,$(ROOT)/scripts/check_floorplan.tcl)
 
 # What continuous integration runs
-ci: report equivalence check check-fault
+ci: report equivalence check check-fault check-spares check-spares-fault
 
 clean:
 	rm -rf $(BUILD)

@@ -5,7 +5,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))Makefile
 include $(ROOT)/tools/backend_tools.mk
 
 .DEFAULT_GOAL := backend
-PYTHON ?= python3
 SCRIPTS := $(ROOT)/scripts
 SIM := $(BUILD)/sim
 
@@ -23,7 +22,7 @@ FINAL := 13_vt
 BACKEND_COMMON := $(COMMON) $(LIBS_FF) $(SDC_FUNC)
 
 .PHONY: backend cts hold route_global route_detail eco vt_recovery final gds routed_picture power_sources \
-	checks skew vt_mix leakage scan_shift reset_xcheck router_drc correlate
+	checks skew vt_mix leakage scan_shift reset_xcheck spares router_drc correlate
 
 backend: final gds routed_picture checks
 
@@ -81,14 +80,16 @@ $(BUILD)/misima_sync.gds: $(BUILD)/$(FINAL).odb $(SCRIPTS)/stream_gds.py
 routed_picture: $(BUILD)/misima_sync_routed.png
 
 $(BUILD)/misima_sync_routed.png: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
-	DEF=$(BUILD)/$(FINAL).def IMAGE=$@ $(call openroad,$(SCRIPTS)/routed_picture.tcl)
+	rm -f $@
+	DEF=$(BUILD)/$(FINAL).def IMAGE=$@ $(call picture,$(SCRIPTS)/routed_picture.tcl)
+	test -s $@
 
 # Supply feed points at the ends of the M9 pins, from the placed design
 power_sources: $(BUILD)/7_detail.odb $(SCRIPTS)/power_sources.tcl
 	DEF=$(BUILD)/7_detail.def SOURCES=$(FLOW)/power_sources.txt $(call openroad,$(SCRIPTS)/power_sources.tcl)
 
 # The project's own checks of the final design
-checks: skew vt_mix leakage scan_shift reset_xcheck
+checks: skew vt_mix leakage scan_shift reset_xcheck spares
 
 skew: $(REPORTS)/clock_skew.txt
 
@@ -103,6 +104,14 @@ vt_mix: $(BUILD)/$(FINAL).odb $(SCRIPTS)/vt_mix.py
 
 leakage: $(BUILD)/$(FINAL).odb $(SCRIPTS)/leakage.tcl $(LIBS_TT) $(LIBS_MACRO)
 	STAGE=$(FINAL) REPORT=$(REPORTS)/leakage_tt.txt $(call layout_script,$(SCRIPTS)/leakage.tcl,leakage)
+
+# Spares of the final design against the plan, and unchanged since they were placed, in the netlist and the GDS
+SPARE_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+check_final_spares = $(PYTHON) $(SCRIPTS)/check_spares.py --lef $(SPARE_LEFS) $(SPARE_PLAN) --def $(BUILD)/final.def \
+	--start-def $(BUILD)/6_spares.def --netlist $(BUILD)/$(FINAL).v --gds $(BUILD)/misima_sync.gds --report $(1)
+
+spares: $(BUILD)/final.def $(BUILD)/misima_sync.gds $(SCRIPTS)/check_spares.py
+	$(call check_final_spares,$(REPORTS)/spares_final.txt)
 
 # Simulation models of the kit's cells, with copies under the LVT and SLVT names
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
@@ -136,7 +145,7 @@ reset_xcheck: $(BUILD)/$(FINAL).odb $(SIM)/cells.v $(SCRIPTS)/reset_xcheck_tb.sv
 # The layout's files are only tested for presence, because make would remake a database whose sources are newer
 # even as an order-only prerequisite.
 RECHECK := $(BUILD)/recheck
-RECHECKS := recheck-skew recheck-vt-mix recheck-leakage recheck-scan-shift recheck-reset-xcheck
+RECHECKS := recheck-skew recheck-vt-mix recheck-leakage recheck-scan-shift recheck-reset-xcheck recheck-spares
 present = for file in $(1); do test -f $$file || { echo "recheck: $$file is missing"; exit 1; }; done
 
 .PHONY: rechecks $(RECHECKS) fault-sram-clock
@@ -170,6 +179,11 @@ recheck-scan-shift: | $(SIM)/cells.v
 	printf '%s\n' +incdir+$(RECHECK)/scan $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v \
 		$(SCRIPTS)/scan_shift_tb.sv > $(RECHECK)/scan/files.f
 	cd $(RECHECK)/scan && $(call simulate,files.f,scan_shift_tb,$(RECHECK)/scan_shift.log)
+
+recheck-spares:
+	@$(call present,$(BUILD)/final.def $(BUILD)/$(FINAL).v $(BUILD)/6_spares.def $(BUILD)/misima_sync.gds)
+	@mkdir -p $(RECHECK)
+	$(call check_final_spares,$(RECHECK)/spares_final.txt)
 
 recheck-reset-xcheck: | $(SIM)/cells.v
 	@$(call present,$(BUILD)/$(FINAL).v)

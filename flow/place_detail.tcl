@@ -1,7 +1,7 @@
 # Port buffers, electrical repair and detailed placement
 
 source $::env(FLOW)/load.tcl
-open_stage 6_stitch
+open_stage 6_spares
 read_constraints $::env(SDC_FUNC)
 set_wire_values
 estimate_parasitics -placement

@@ -50,6 +50,29 @@ set scan_twins {
 }
 set scan_column_width 4.0
 
+# Spare cells: one cluster on each point of a 19.008 x 17.28 um grid (352 sites, 64 rows), and one more in the
+# middle of each grid square that holds at least 24 registers of the operand network and the multiplier
+set spare_pitch {19.008 17.28}
+set spare_origin {9.504 8.64}
+set spare_dense_units {u_operand_net.* u_complex_mul.*}
+set spare_dense_registers 24
+set spare_cluster {
+    NAND2x1 2
+    NOR2x1 2
+    INVx2 2
+    BUFx4 1
+    AO21x1 1
+    AO22x1 1
+    XOR2x1 1
+    SDFHx1 1
+    ICGx1 1
+}
+set spare_vt R
+set spare_tie TIELOx1
+set spare_ties 2
+set spare_rows 3
+set spare_search 4.0
+
 # Placement
 set place_density 0.62
 set routability_driven 1

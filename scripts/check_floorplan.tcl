@@ -350,9 +350,14 @@ proc reaches_port {net name depth} {
     return 0
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr flops
+        }
     }
 }
 set lengths {}
@@ -385,7 +390,9 @@ if {[llength $lengths] == $scan_chains} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     check {$spread <= 1} "chain lengths differ by at most one ($lengths)"
 }
-check {[dict size $visited] == $flops} "every one of $flops scan flops is in a chain ([dict size $visited])"
+set spares_on_chains [llength [lsearch -all -glob [dict keys $visited] spare_*]]
+check {[dict size $visited] == $flops && $spares_on_chains == 0} \
+    "every one of $flops scan flops is in a chain ([dict size $visited]), and none of $spare_flops spare flops ($spares_on_chains)"
 
 if {$failures > 0} {
     puts "floorplan check: $failures failed"

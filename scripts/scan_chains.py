@@ -62,7 +62,8 @@ def main():
                 loads.setdefault(root(net), []).append((name, pin))
     out_ports = {root(f"scan_out[{index}]"): index for index in range(args.chains)}
     flops = {name for name, (master, _) in cells.items() if master.startswith(("SDFH", "SDFL"))}
-    print(f"scan: {len(cells)} cells, {len(flops)} scan flops")
+    spares = {name for name in flops if name.startswith("spare_")}
+    print(f"scan: {len(cells)} cells, {len(flops) - len(spares)} scan flops and {len(spares)} spare flops")
 
     # Find where a net leads through buffers and inverters: scan inputs and scan outputs
     def reach(net, inverted, depth=0):
@@ -113,10 +114,14 @@ def main():
         print(f"scan: chain {chain} from scan_in[{chain}] to scan_out[{outputs[-1]}], {length} flops, "
               f"{'inverting' if inverted else 'upright'}")
 
-    # Every scan flop lies on a chain
-    missing = sorted(flops - on_chains)
+    # Every scan flop lies on a chain, and no spare flop does
+    missing = sorted(flops - spares - on_chains)
     if missing:
         print(f"scan: {len(missing)} scan flops on no chain, first {missing[0]}")
+        faults += 1
+    chained_spares = sorted(spares & on_chains)
+    if chained_spares:
+        print(f"scan: {len(chained_spares)} spare flops on a chain, first {chained_spares[0]}")
         faults += 1
     if faults:
         return 1
