@@ -172,14 +172,23 @@ others were run once by hand.
    * - Leakage recovery (``flow/vt_recovery.tcl``)
      - a copy that looked the held registers up by their escaped names (960 cells not found)
    * - Abstract (``scripts/check_lef.py``)
-     - a copy of the LEF with the pin ``in_data[0]`` moved 0.48 um north
+     - a copy of the LEF with the pin ``in_data[0]`` moved 0.48 um north; a copy without its ``SYMMETRY``; a copy
+       that also allows R90
    * - Timing views (``scripts/check_liberty.py``)
-     - a copy of the SS view with a setup value of ``rpt_ready`` changed
+     - a copy of the SS view with a setup value of ``rpt_ready`` changed; a copy of the SS view without
+       ``cell_leakage_power``; a copy of the TT view with the cells' area of the timing model
+   * - Handed-off constraints (``scripts/check_sdc_views.py``)
+     - a copy of ``func_ss.sdc`` with the ``-max`` delay of ``rpt_ready`` raised by 30 ps
    * - DRC of the windows that sign-off never draws (``scripts/drc_windows.py``)
      - two M3 squares of 100 nm drawn 8 nm apart in the keep-out
 
-Nine bad inputs also stand as ``[[fault]]`` entries in the sign-off configuration, and its ``faults`` check plants
+``make -C flow -f views.mk check_views_fault`` plants the moved pin, the missing symmetry, the changed setup value,
+the missing leakage and the changed budget again, each in a copy under ``build/flow/views/fault``, and fails unless
+every check fails with its expected line.
+
+Twelve bad inputs also stand as ``[[fault]]`` entries in the sign-off configuration, and its ``faults`` check plants
 each again in a copy of the project on every whole run. They are a placed cell in the keep-out (floorplan check),
 a scan enable tied low in the netlist (scan shift), ``rpt_valid`` left unreset (four-state reset check), a late
 SRAM clock (skew), an SLVT netlist (Vt mix), typical libraries without LVT (leakage), the moved LEF pin, the
-changed setup value and the M3 spacing error.
+changed setup value, the M3 spacing error, an abstract that allows R90, a timing view with the cells' area and the
+changed port budget.

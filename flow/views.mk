@@ -6,10 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 VIEW_THREADS ?= 4
 override THREADS := $(VIEW_THREADS)
 
-VIEWS := $(ROOT)/build/views
+VIEWS ?= $(ROOT)/build/views
 VIEW_WORK := $(BUILD)/views
 VIEW_SDC := $(VIEW_WORK)/misima_sync_views.sdc
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 VT_BEFORE := 12_eco
 STA ?= sta
 GIT ?= git
@@ -26,14 +27,24 @@ VIEW_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 timing = $(STA) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(LOGS)/$(2).log 2>&1 \
 	|| { tail -n 20 $(LOGS)/$(2).log; exit 1; }
 
+# Orientations that the abstract allows: R0, MX, MY and R180
+VIEW_SYMMETRY := X Y
+
+# Handed-off constraints, one file for each mode and corner
+SDC_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SDCS := $(foreach case,$(SDC_CASES),$(VIEWS)/$(case).sdc)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/misima_sync_$(corner).spef)
+corner_of = $(lastword $(subst _, ,$(1)))
+mode_of = $(firstword $(subst _, ,$(1)))
+
 KERNELS := $(notdir $(basename $(wildcard $(ROOT)/tests/cases/*.s)))
 VIEW_FILES := $(VIEWS)/misima_sync.gds $(VIEWS)/misima_sync.lef $(VIEWS)/misima_sync.v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/misima_sync_$(corner).lib $(VIEWS)/misima_sync_$(corner).spef) \
-	$(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/misima_sync_vt.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/misima_sync_$(corner).lib) $(VIEW_SPEFS) \
+	$(VIEW_SDCS) $(VIEWS)/misima_sync_vt.txt $(VIEWS)/misima_sync_spares.txt \
 	$(foreach kernel,$(KERNELS),$(VIEWS)/kernels/$(kernel).s $(VIEWS)/kernels/$(kernel).hex \
 		$(VIEWS)/kernels/$(kernel).packet.hex)
 
-.PHONY: views check_views check_lef check_liberty check_views_fault layout_picture placed_picture
+.PHONY: views check_views check_lef check_liberty check_sdc check_views_fault layout_picture placed_picture
 
 views: $(VIEWS)/MANIFEST.txt
 	@cat $<
@@ -47,10 +58,24 @@ $(BUILD)/final.odb: $(BUILD)/$(FINAL).odb
 	cp $< $@
 
 # Parasitics and timing model, one run for each corner, since several loaded corners mix their delays in the views
-$(VIEWS)/misima_sync_%.lib $(VIEWS)/misima_sync_%.spef: $(BUILD)/final.odb $(BUILD)/$(FINAL)_rcx.spef $(VIEW_SDC) \
+$(VIEW_WORK)/timing_model_%.lib $(VIEWS)/misima_sync_%.spef: $(BUILD)/final.odb $(BUILD)/$(FINAL)_rcx.spef $(VIEW_SDC) \
 		$(FLOW)/views.tcl $(VIEW_LIBS)
 	@mkdir -p $(LOGS)
 	FINAL_SPEF=$(BUILD)/$(FINAL)_rcx.spef VIEW=$* LIBS_SS="$(LIBS_SS) $(LIBS_SS_SLVT)" LIBS_FF="$(LIBS_FF) $(LIBS_FF_SLVT)" $(call layout,views,views_$*)
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/timing_model_$(corner).lib)
+
+# Leakage of the hand-off netlist at each corner, from every Vt's library and the SRAM models
+$(VIEW_WORK)/leakage_%.txt: $(VIEWS)/misima_sync.v $(SCRIPTS)/block_leakage.py $(VIEW_LIBS)
+	@mkdir -p $(VIEW_WORK)
+	$(PYTHON) $(SCRIPTS)/block_leakage.py --corner $* --netlist $(VIEWS)/misima_sync.v --liberty $(call view_libs,$*) \
+		--report $@
+
+# Timing model with the outline's area and the leakage of its corner
+$(VIEWS)/misima_sync_%.lib: $(VIEW_WORK)/timing_model_%.lib $(VIEW_WORK)/leakage_%.txt $(BUILD)/final.def \
+		$(SCRIPTS)/block_liberty.py
+	$(PYTHON) $(SCRIPTS)/block_liberty.py --corner $* --model $< --def $(BUILD)/final.def \
+		--leakage $(VIEW_WORK)/leakage_$*.txt --out $@
 
 # Netlist and abstract; the router's abstract is rewritten with the keep-out free of M1 to M7
 $(VIEWS)/misima_sync.lef $(VIEWS)/misima_sync.v &: $(BUILD)/final.odb $(FLOW)/views.tcl $(SCRIPTS)/keepout_lef.py \
@@ -58,16 +83,34 @@ $(VIEWS)/misima_sync.lef $(VIEWS)/misima_sync.v &: $(BUILD)/final.odb $(FLOW)/vi
 	@mkdir -p $(LOGS)
 	VIEW=abstract $(call layout,views,views_abstract)
 	$(PYTHON) $(SCRIPTS)/keepout_lef.py --outline $(VIEW_WORK)/outline.lef --drawn $(VIEW_WORK)/drawn.lef \
-		--keepout $(VIEW_WORK)/keepout.txt --out $(VIEWS)/misima_sync.lef
+		--keepout $(VIEW_WORK)/keepout.txt --symmetry $(VIEW_SYMMETRY) --out $(VIEWS)/misima_sync.lef
 	rm -f $(VIEW_WORK)/drawn.lef
+
+# Spare clusters as the spare stage placed them
+$(VIEWS)/misima_sync_spares.txt: $(BUILD)/6_spares.odb
+	@mkdir -p $(VIEWS)
+	cp $(REPORTS)/spares.txt $@
 
 $(VIEWS)/misima_sync.gds: $(BUILD)/misima_sync.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/%.sdc: $(ROOT)/constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# Port slack of the routed design under one set of constraints
+# $(1): constraints, $(2): corner, $(3): slack table, $(4): log name
+sdc_timing = SDC=$(1) CORNER=$(2) LIBS="$(call view_libs,$(2))" NETLIST=$(VIEWS)/misima_sync.v \
+	SPEF=$(VIEWS)/misima_sync_$(2).spef TABLE=$(3) $(call timing,$(SCRIPTS)/handoff_sdc.tcl,$(4))
+
+# Constraints as handed off, each mode with its port budgets resolved at each corner. They are written from a
+# timing run under the project's constraints, whose port slack the check compares with theirs.
+$(VIEWS)/func_%.sdc $(VIEW_WORK)/ports_func_%_source.txt: $(SDC_FUNC) $(VIEWS)/misima_sync.v $(VIEWS)/misima_sync_%.spef \
+		$(SCRIPTS)/handoff_sdc.tcl $(VIEW_LIBS)
+	@mkdir -p $(VIEW_WORK) $(LOGS)
+	HANDOFF=$(VIEWS)/func_$*.sdc $(call sdc_timing,$(SDC_FUNC),$*,$(VIEW_WORK)/ports_func_$*_source.txt,handoff_sdc_func_$*)
+
+$(VIEWS)/shift_%.sdc $(VIEW_WORK)/ports_shift_%_source.txt: $(SDC_SHIFT) $(VIEWS)/misima_sync.v $(VIEWS)/misima_sync_%.spef \
+		$(SCRIPTS)/handoff_sdc.tcl $(VIEW_LIBS)
+	@mkdir -p $(VIEW_WORK) $(LOGS)
+	HANDOFF=$(VIEWS)/shift_$*.sdc $(call sdc_timing,$(SDC_SHIFT),$*,$(VIEW_WORK)/ports_shift_$*_source.txt,handoff_sdc_shift_$*)
 
 # Vt report from each instance's power at TT, before and after the leakage recovery
 $(VIEW_WORK)/power_%.txt: $(BUILD)/%.odb $(SCRIPTS)/leakage_instances.tcl $(LIBS_TT) $(LIBS_MACRO) $(SDC_FUNC)
@@ -99,8 +142,8 @@ $(VIEWS)/kernels/%.packet.hex: $(ROOT)/tests/cases/%.s $(ROOT)/model/asm.py $(RO
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) $(SCRIPTS)/views_manifest.py
 	$(PYTHON) $(SCRIPTS)/views_manifest.py --views $(VIEWS) --root $(ROOT) --git $(GIT) --out $@ $(VIEW_FILES)
 
-# Checks of the abstract against the layout and of the timing models against the routed design
-check_views: check_lef check_liberty
+# Checks of the abstract against the layout, and of the timing models and constraints against the routed design
+check_views: check_lef check_liberty check_sdc
 
 check_lef: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(SCRIPTS)/check_lef.py
 	$(PYTHON) $(SCRIPTS)/check_lef.py --lef $(VIEWS)/misima_sync.lef --def $(BUILD)/final.def \
@@ -119,19 +162,40 @@ $(VIEW_WORK)/model_%.txt: $(VIEWS)/misima_sync_%.lib $(VIEWS)/misima_sync.v $(VI
 	SIDE=model VIEW_CORNER=$* LIBS="$(call view_libs,$*)" LIBERTY=$< NETLIST=$(VIEWS)/misima_sync.v \
 		SDC=$(VIEW_SDC) WORK=$(VIEW_WORK) TABLE=$@ $(call timing,$(SCRIPTS)/port_timing.tcl,port_timing_model_$*)
 
-check_liberty: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_liberty.py \
-		$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt $(VIEW_WORK)/model_$(corner).txt)
-	status=0; $(foreach corner,$(VIEW_CORNERS),$(PYTHON) $(SCRIPTS)/check_liberty.py --corner $(corner) \
-		--liberty $(VIEWS)/misima_sync_$(corner).lib \
-		--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_$(call upper,$(corner))_nldm_220122.lib \
-		--netlist $(VIEWS)/misima_sync.v --flat $(VIEW_WORK)/flat_$(corner).txt \
-		--model $(VIEW_WORK)/model_$(corner).txt --report $(REPORTS)/views_liberty_$(corner).txt || status=1;) \
-		exit $$status
+# Timing model of one corner against the routed design's port timing, outline and leakage
+# $(1): corner, $(2): timing model, $(3): its port timing, $(4): report
+liberty_check = $(PYTHON) $(SCRIPTS)/check_liberty.py --corner $(1) --liberty $(2) \
+	--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_$(call upper,$(1))_nldm_220122.lib --netlist $(VIEWS)/misima_sync.v \
+	--flat $(VIEW_WORK)/flat_$(1).txt --model $(3) --def $(BUILD)/final.def --leakage $(VIEW_WORK)/leakage_$(1).txt \
+	--cell-liberty $(call view_libs,$(1)) --report $(4)
 
-# Each check must fail on a view with one fault: a pin moved in the LEF, a setup value changed in the Liberty
+check_liberty: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_liberty.py $(BUILD)/final.def \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt $(VIEW_WORK)/model_$(corner).txt \
+		$(VIEW_WORK)/leakage_$(corner).txt)
+	status=0; $(foreach corner,$(VIEW_CORNERS),$(call liberty_check,$(corner),$(VIEWS)/misima_sync_$(corner).lib,\
+		$(VIEW_WORK)/model_$(corner).txt,$(REPORTS)/views_liberty_$(corner).txt) || status=1;) exit $$status
+
+# Handed-off constraints against the project's, port by port at every corner
+# $(1): folder of the slack tables under the handed-off constraints, $(2): report
+sdc_check = $(PYTHON) $(SCRIPTS)/check_sdc_views.py $(foreach case,$(SDC_CASES),--case $(call mode_of,$(case)) \
+	$(call corner_of,$(case)) $(VIEWS)/$(case).sdc $(VIEW_WORK)/ports_$(case)_source.txt $(1)/ports_$(case)_handoff.txt) \
+	--report $(2)
+
+$(VIEW_WORK)/ports_%_handoff.txt: $(VIEWS)/%.sdc $(VIEWS)/misima_sync.v $(VIEW_SPEFS) $(SCRIPTS)/handoff_sdc.tcl \
+		$(VIEW_LIBS)
+	@mkdir -p $(LOGS)
+	$(call sdc_timing,$<,$(call corner_of,$*),$@,port_slack_$*)
+
+check_sdc: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_sdc_views.py \
+		$(foreach case,$(SDC_CASES),$(VIEW_WORK)/ports_$(case)_source.txt $(VIEW_WORK)/ports_$(case)_handoff.txt)
+	$(call sdc_check,$(VIEW_WORK),$(REPORTS)/views_sdc.txt)
+
+# Each check must fail on a view with one fault: a pin moved and the symmetry left out in the LEF, a setup value
+# changed and the leakage left out in the Liberty, and one port budget changed in the constraints
 FAULTS := $(VIEW_WORK)/fault
 
-check_views_fault: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(VIEW_WORK)/flat_ss.txt $(VIEW_WORK)/model_ss.txt
+check_views_fault: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(VIEW_WORK)/flat_ss.txt $(VIEW_WORK)/model_ss.txt \
+		$(VIEW_WORK)/leakage_ss.txt $(VIEW_WORK)/ports_func_ss_source.txt
 	@mkdir -p $(FAULTS)
 	sed '/^  PIN in_data\[0\]$$/,/^  END in_data\[0\]$$/ s/RECT  0 46.56 0.3 46.584/RECT  0 47.04 0.3 47.064/' \
 		$(VIEWS)/misima_sync.lef > $(FAULTS)/pin_moved.lef
@@ -140,6 +204,11 @@ check_views_fault: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(VIEW_WORK)/flat_ss
 		--kit-lef $(VIEW_LEFS) --report $(FAULTS)/lef.txt > $(FAULTS)/lef.log 2>&1
 	grep '^FAIL every pin has the layout.s layers and shapes' $(FAULTS)/lef.txt
 	grep 'in_data\[0\]: M4 (0.000 47.040 0.300 47.064) is in the LEF only' $(FAULTS)/lef.txt
+	sed '/^  SYMMETRY /d' $(VIEWS)/misima_sync.lef > $(FAULTS)/symmetry_missing.lef
+	! cmp -s $(VIEWS)/misima_sync.lef $(FAULTS)/symmetry_missing.lef
+	! $(PYTHON) $(SCRIPTS)/check_lef.py --lef $(FAULTS)/symmetry_missing.lef --def $(BUILD)/final.def \
+		--kit-lef $(VIEW_LEFS) --report $(FAULTS)/symmetry.txt > $(FAULTS)/symmetry.log 2>&1
+	grep '^FAIL symmetry X Y .*(none given)' $(FAULTS)/symmetry.txt
 	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
 		start = text.index('pin(\"rpt_ready\")'); at = text.index('setup_rising', start); \
 		at = text.index('values(\"', at) + 8; end = text.index(',', at); \
@@ -149,24 +218,40 @@ check_views_fault: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(VIEW_WORK)/flat_ss
 	SIDE=model VIEW_CORNER=ss LIBS="$(call view_libs,ss)" LIBERTY=$(FAULTS)/setup_changed_ss.lib \
 		NETLIST=$(VIEWS)/misima_sync.v SDC=$(VIEW_SDC) WORK=$(FAULTS) TABLE=$(FAULTS)/model_ss.txt \
 		$(call timing,$(SCRIPTS)/port_timing.tcl,port_timing_fault_ss)
-	! $(PYTHON) $(SCRIPTS)/check_liberty.py --corner ss --liberty $(FAULTS)/setup_changed_ss.lib \
-		--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib --netlist $(VIEWS)/misima_sync.v \
-		--flat $(VIEW_WORK)/flat_ss.txt --model $(FAULTS)/model_ss.txt --report $(FAULTS)/liberty.txt \
+	! $(call liberty_check,ss,$(FAULTS)/setup_changed_ss.lib,$(FAULTS)/model_ss.txt,$(FAULTS)/liberty.txt) \
 		> $(FAULTS)/liberty.log 2>&1
 	grep '^FAIL every port.s slack in the model is within' $(FAULTS)/liberty.txt
 	grep 'rpt_ready max_rise' $(FAULTS)/liberty.txt
+	sed '/^ *cell_leakage_power :/d' $(VIEWS)/misima_sync_ss.lib > $(FAULTS)/leakage_missing_ss.lib
+	! cmp -s $(VIEWS)/misima_sync_ss.lib $(FAULTS)/leakage_missing_ss.lib
+	! $(call liberty_check,ss,$(FAULTS)/leakage_missing_ss.lib,$(VIEW_WORK)/model_ss.txt,$(FAULTS)/leakage.txt) \
+		> $(FAULTS)/leakage.log 2>&1
+	grep '^FAIL the cell gives cell_leakage_power' $(FAULTS)/leakage.txt
+	cp $(VIEWS)/func_ss.sdc $(FAULTS)/func_ss.sdc
+	$(PYTHON) $(ROOT)/tests/faults/sdc_budget_changed.py --sdc $(FAULTS)/func_ss.sdc
+	! cmp -s $(VIEWS)/func_ss.sdc $(FAULTS)/func_ss.sdc
+	$(call sdc_timing,$(FAULTS)/func_ss.sdc,ss,$(FAULTS)/ports_func_ss_handoff.txt,port_slack_fault_func_ss)
+	! $(PYTHON) $(SCRIPTS)/check_sdc_views.py --case func ss $(FAULTS)/func_ss.sdc \
+		$(VIEW_WORK)/ports_func_ss_source.txt $(FAULTS)/ports_func_ss_handoff.txt --report $(FAULTS)/sdc.txt \
+		> $(FAULTS)/sdc.log 2>&1
+	grep '^FAIL func SS: every port.s slack under the handed-off constraints' $(FAULTS)/sdc.txt
+	grep 'rpt_ready setup' $(FAULTS)/sdc.txt
 
 # Small picture of the routed layout for the README
 layout_picture: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
+	rm -f $(ROOT)/doc/misima_sync_layout.png
 	DEF=$(BUILD)/$(FINAL).def IMAGE=$(ROOT)/doc/misima_sync_layout.png WIDTH=900 \
-		$(call openroad,$(SCRIPTS)/routed_picture.tcl)
+		$(call picture,$(SCRIPTS)/routed_picture.tcl)
+	test -s $(ROOT)/doc/misima_sync_layout.png
 
 # Small picture of the placed design for the run records
 placed_picture: $(BUILD)/7_detail.odb $(FLOW)/picture.tcl
-	DEF=$(BUILD)/7_detail.def IMAGE=$(ROOT)/doc/misima_sync_placed.png WIDTH=900 $(call openroad,$(FLOW)/picture.tcl)
+	rm -f $(ROOT)/doc/misima_sync_placed.png
+	DEF=$(BUILD)/7_detail.def IMAGE=$(ROOT)/doc/misima_sync_placed.png WIDTH=900 $(call picture,$(FLOW)/picture.tcl)
+	test -s $(ROOT)/doc/misima_sync_placed.png
 
 # The view checks again on the views as they stand, for a copy of the build with other file dates
-.PHONY: recheck-lef recheck-liberty
+.PHONY: recheck-lef recheck-liberty recheck-sdc
 
 recheck-lef:
 	@$(call present,$(VIEWS)/misima_sync.lef $(BUILD)/final.def)
@@ -175,16 +260,22 @@ recheck-lef:
 		--kit-lef $(VIEW_LEFS) --report $(RECHECK)/views_lef.txt
 
 recheck-liberty: | $(VIEW_LIBS)
-	@$(call present,$(VIEWS)/misima_sync.v $(VIEW_SDC) $(foreach corner,$(VIEW_CORNERS),\
-		$(VIEWS)/misima_sync_$(corner).lib $(VIEW_WORK)/flat_$(corner).txt))
+	@$(call present,$(VIEWS)/misima_sync.v $(VIEW_SDC) $(BUILD)/final.def $(foreach corner,$(VIEW_CORNERS),\
+		$(VIEWS)/misima_sync_$(corner).lib $(VIEW_WORK)/flat_$(corner).txt $(VIEW_WORK)/leakage_$(corner).txt))
 	@mkdir -p $(RECHECK) $(LOGS)
 	status=0; $(foreach corner,$(VIEW_CORNERS),SIDE=model VIEW_CORNER=$(corner) LIBS="$(call view_libs,$(corner))" \
 		LIBERTY=$(VIEWS)/misima_sync_$(corner).lib NETLIST=$(VIEWS)/misima_sync.v SDC=$(VIEW_SDC) WORK=$(RECHECK) \
 		TABLE=$(RECHECK)/model_$(corner).txt $(call timing,$(SCRIPTS)/port_timing.tcl,recheck_port_timing_$(corner)) \
-		&& $(PYTHON) $(SCRIPTS)/check_liberty.py --corner $(corner) --liberty $(VIEWS)/misima_sync_$(corner).lib \
-		--kit-liberty $(LIB)/asap7sc7p5t_INVBUF_RVT_$(call upper,$(corner))_nldm_220122.lib \
-		--netlist $(VIEWS)/misima_sync.v --flat $(VIEW_WORK)/flat_$(corner).txt --model $(RECHECK)/model_$(corner).txt \
-		--report $(RECHECK)/views_liberty_$(corner).txt || status=1;) exit $$status
+		&& $(call liberty_check,$(corner),$(VIEWS)/misima_sync_$(corner).lib,$(RECHECK)/model_$(corner).txt,\
+		$(RECHECK)/views_liberty_$(corner).txt) || status=1;) exit $$status
+
+recheck-sdc: | $(VIEW_LIBS)
+	@$(call present,$(VIEWS)/misima_sync.v $(VIEW_SPEFS) $(VIEW_SDCS) \
+		$(foreach case,$(SDC_CASES),$(VIEW_WORK)/ports_$(case)_source.txt))
+	@mkdir -p $(RECHECK) $(LOGS)
+	$(foreach case,$(SDC_CASES),\
+		$(call sdc_timing,$(VIEWS)/$(case).sdc,$(call corner_of,$(case)),$(RECHECK)/ports_$(case)_handoff.txt,recheck_$(case));)
+	$(call sdc_check,$(RECHECK),$(RECHECK)/views_sdc.txt)
 
 # The platform's DRC deck on the die windows that sign-off's drc check never draws
 DECK := $(PLATFORM_DIR)/drc/asap7.lydrc

@@ -48,7 +48,10 @@ if {$view eq "abstract"} {
     read_spef $views/misima_sync_$view.spef
     check_parasitics
 
-    # Write the timing model of this corner alone
-    write_timing_model -library_name misima_sync_$view $views/misima_sync_$view.lib
-    puts "views: wrote the $view parasitics and timing model in $views"
+    # Date the copy now, because it keeps the extraction's date and make would take it as out of date
+    file mtime $views/misima_sync_$view.spef [clock seconds]
+
+    # Write the timing model of this corner alone, which gets the block's area and leakage later
+    write_timing_model -library_name misima_sync_$view $work/timing_model_$view.lib
+    puts "views: wrote the $view parasitics in $views and the timing model in $work"
 }

@@ -9,6 +9,9 @@ from collections import defaultdict
 FREE_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DRAWN_LAYERS = ["M8", "M9"]
 
+# R0, MX, MY and R180 keep the preferred directions of the pins' and straps' layers, and a 90 degree turn does not
+SYMMETRY = ["X", "Y"]
+
 # Pin sides and layers of the interface, first match wins
 SIDES = [
     (r"in_", "west", "M4"),
@@ -139,7 +142,11 @@ def read_abstract(path):
                     abstract["size"] = (to_dbu(words[1]), to_dbu(words[3]))
                 elif key == "ORIGIN" and closed:
                     abstract["origin"] = (to_dbu(words[1]), to_dbu(words[2]))
-                elif key in ("SYMMETRY", "SITE") and closed:
+                elif key == "SYMMETRY" and closed:
+                    if "symmetry" in abstract:
+                        raise Fault(f"{where}: a second SYMMETRY statement")
+                    abstract["symmetry"] = words[1:-1]
+                elif key == "SITE" and closed:
                     pass
                 elif key == "PIN" and len(words) == 2:
                     pin = {"name": words[1], "shapes": set(), "direction": None, "use": None}
@@ -762,6 +769,10 @@ def main():
                  f"{um(size[0])} x {um(size[1])} um")
     report.check(abstract.get("origin", (0, 0)) == (0, 0) and abstract["foreign"][1:] in ([], ["0", "0"]),
                  "origin and foreign point at 0 0")
+    symmetry = abstract.get("symmetry")
+    report.check(symmetry is not None and sorted(symmetry) == SYMMETRY,
+                 f"symmetry {' '.join(SYMMETRY)} (R0, MX, MY and R180), as the notes allow ("
+                 f"{'none given' if symmetry is None else ' '.join(symmetry)})")
 
     # Pins: names, direction, use, shapes and edges
     lef_pins, def_pins = abstract["pins"], layout.pins

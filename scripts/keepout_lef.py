@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--drawn", required=True, help="abstract with the shapes as drawn")
     parser.add_argument("--keepout", required=True, help="file with the keep-out box in um")
     parser.add_argument("--drawn-layers", nargs="+", default=["M8", "M9"])
+    parser.add_argument("--symmetry", nargs="+", required=True, help="LEF symmetry of the macro, such as X Y")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -137,8 +138,15 @@ def main():
         print(f"keepout_lef: drawn layers {missing} have no outline")
         return 1
 
+    # State the orientations that the block allows, in place of any that the layout tool wrote
+    lines = [line for line in head if line.split()[:1] != ["SYMMETRY"]]
+    sizes = [index for index, line in enumerate(lines) if line.split()[:1] == ["SIZE"]]
+    if len(sizes) != 1:
+        print(f"keepout_lef: {len(sizes)} SIZE statements in {args.outline}, one expected")
+        return 1
+    lines.insert(sizes[0] + 1, f"  SYMMETRY {' '.join(args.symmetry)} ;\n")
+
     # Write the abstract
-    lines = list(head)
     lines.insert(1, f"# Obstructions: each layer over its extent, {' and '.join(args.drawn_layers)} as drawn, and the keep-out "
                     f"{' '.join(to_um(value) for value in keepout)} free of the other layers\n")
     lines.append("  OBS\n")
