@@ -89,7 +89,7 @@ layout:
 	$(MAKE) -C flow -f backend.mk backend
 
 views: layout
-	$(MAKE) -C flow -f views.mk views check_views
+	$(MAKE) -C flow -f views.mk -j 3 views check_views
 
 # The platform's DRC deck on the die windows that the sign-off drc check never draws
 drc-windows: layout

@@ -17,16 +17,18 @@ Placing the block
 
 The macro is ``misima_sync``, of LEF class ``BLOCK``. Its outline is 152.28 x 101.52 um (15,459.5 um2), fixed at
 RTL freeze and derived in the Floorplan and clocking section of the specification. The origin is the south-west
-corner, and every position in these notes is measured from it with the block in R0. Take the block's area from the
-outline, because the ``area`` attribute of the Liberty views (8,217.5 um2) counts the cells and macros only.
+corner, and every position in these notes is measured from it with the block in R0. The ``area`` attribute of the
+Liberty views is the outline's area, so an area roll-up from them counts the whole block (see Liberty views).
 
 You can place the block in R0, MY, MX or R180, since each keeps the layers' preferred directions. Never rotate it by
 90 degrees, because its M4 and M5 pins and its M8 and M9 straps would then run against the kit's routing
-directions. The kit's M4 and M5 tracks lie at 0.012 um plus multiples of 0.048 um. In R0 and MY every pin stays on
-them when the placed block's lower-left corner lies on a multiple of 0.048 um. MX and R180 move the M4 pins by half
-a track, so the corner's y must then be an odd multiple of 0.024 um. MY puts the input stream on the east edge and
-the keep-out in the north-west corner. The chip's M9 straps must also meet the block's own (see Power), which ties
-the corner's x to your M9 grid.
+directions. The abstract states these four orientations as ``SYMMETRY X Y``, so a placer that reads it keeps to
+them, and the abstract check (``scripts/check_lef.py``) fails on any other symmetry or none. The kit's M4 and M5
+tracks lie at 0.012 um plus multiples of 0.048 um. In R0 and MY every pin stays on them when the placed block's
+lower-left corner lies on a multiple of 0.048 um. MX and R180 move the M4 pins by half a track, so the corner's y
+must then be an odd multiple of 0.024 um. MY puts the input stream on the east edge and the keep-out in the
+north-west corner. The chip's M9 straps must also meet the block's own (see Power), which ties the corner's x to
+your M9 grid.
 
 Your router sees each copy only through the pins and obstructions of the abstract, and the last table under
 Monitor keep-out shows how much of each layer the abstract obstructs. ``make views`` writes the hand-off views into
@@ -46,16 +48,20 @@ Monitor keep-out shows how much of each layer the abstract obstructs. ``make vie
      - the chip's GDS merge
    * - Timing
      - ``misima_sync_ss.lib``, ``misima_sync_tt.lib``, ``misima_sync_ff.lib``
-     - chip timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - chip timing at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with the outline's area and the
+       block's leakage at each corner
    * - Netlist and parasitics
      - ``misima_sync.v``, ``misima_sync_ss.spef``, ``misima_sync_tt.spef``, ``misima_sync_ff.spef``
      - flat timing through the block and chip LVS (the three SPEF files hold the same extraction)
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
-     - the block's two modes
+     - ``func_ss.sdc``, ``func_tt.sdc``, ``func_ff.sdc``, ``shift_ss.sdc``, ``shift_tt.sdc``, ``shift_ff.sdc``
+     - the block's two modes at each corner, with the port budgets as plain numbers (see Port budgets)
    * - Vt report
      - ``misima_sync_vt.txt``
      - the netlist's Vt mix, and its leakage at TT before and after leakage recovery
+   * - Spare cells
+     - ``misima_sync_spares.txt``
+     - every spare cluster with its place, for metal-only changes (see Engineering changes)
    * - Kernels
      - ``kernels/*.s``, ``kernels/*.hex``, ``kernels/*.packet.hex``
      - the testbench's kernel programs, the detector of the throughput and power runs among them, as source,
@@ -64,9 +70,60 @@ Monitor keep-out shows how much of each layer the abstract obstructs. ``make vie
      - ``MANIFEST.txt``
      - size and SHA-256 digest of every view, and the commit that it was built from
 
-The timing views were written with ``func.sdc`` less its port drivers (``build/flow/views/misima_sync_views.sdc``,
-which is not handed off). Both constraint files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-sets the port budgets from the mean clock arrival, so your timer needs that file or its own equivalent.
+The timing views were written with the functional constraints less their port drivers
+(``build/flow/views/misima_sync_views.sdc``, which is not handed off). The handed-off constraints are generated from
+the project's own, one file for each mode and corner, and read no other file.
+
+Liberty views
+=============
+
+Each Liberty view holds one cell, ``misima_sync``, with its port arcs, its clock tree as the minimum and maximum
+clock tree paths of ``clk``, and two figures for the chip's roll-ups. ``area`` is the die area of the final DEF,
+152.28 x 101.52 um, so it counts the whole outline. The timing model as the layout tool writes it gives the area of
+the cells and macros instead, about half of that. ``cell_leakage_power`` is the leakage of the hand-off netlist at
+the view's corner, in the file's own unit (``leakage_power_unit : 1pW``). ``scripts/block_leakage.py`` sums it over
+every instance of ``misima_sync.v``, from the kit's RVT, LVT and SLVT libraries of that corner and the SRAM models,
+taking each cell's average leakage over its states as its library gives it. ``scripts/block_liberty.py`` writes
+both figures into the view, and a comment at the head of the view names their sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``area`` (um2)
+     - ``cell_leakage_power`` (pW)
+     - Cells (uW)
+     - SRAM models (uW)
+   * - SS
+     - 15,459.4656
+     - 908,789,630
+     - 135.39
+     - 773.40
+   * - TT
+     - 15,459.4656
+     - 785,619,235
+     - 12.22
+     - 773.40
+   * - FF
+     - 15,459.4656
+     - 780,623,161
+     - 7.22
+     - 773.40
+
+These figures were measured on the routed design of run 13. The SRAM models have a typical view only, so their
+773.4 uW is the same in every view and is an estimate (see Estimates). The view check
+(``scripts/check_liberty.py``) holds ``area`` to the final DEF's die area within 0.001 um2 and
+``cell_leakage_power`` to the measurement within 1 ppm. It also sums, over every instance, the lowest and the
+highest leakage among the cell's states, and fails on a figure outside that range (862.9 to 963.8 uW at SS, 782.9
+to 788.5 uW at TT and 778.2 to 783.4 uW at FF in run 13). The range is the tolerance, because whatever the signal
+probabilities are, each cell leaks between its lowest and its highest state.
+
+Note that the Vt report gives less, 9.47 uW for the cells at TT, because it takes each instance's leakage from the
+timer's power report. The timer weights each state by the product of its pins' probabilities as if they were
+independent, the output pin included, so the weights of a cell's states add up to less than one (one half for an
+inverter whose input is high half the time). It also gives no power to 86 inverters fed by SRAM read data. Its
+figures lie at or below the least that the states allow (9.47 uW for the cells at TT), so the views take the
+libraries' average instead.
 
 Pins
 ====
@@ -321,6 +378,66 @@ between 0.53 ps above (setup of ``rpt_ready`` at SS) and 7.85 ps below (hold of 
 ``in_ready`` and ``rpt_ready`` take the budget of their edge because they belong to the same neighbour as the data.
 The handshakes are described in the Handshakes section of the interface description.
 
+Handed-off constraints
+----------------------
+
+The project's constraints count each budget from the arrival of ``clk`` at one register clock pin, the one nearest
+the mean arrival at the block's registers. A procedure of the sign-off command (``at_mean_arrival``) picks that pin
+in the routed design while the constraints are read, and the timer then adds the pin's arrival to every port
+delay. Your timer has neither the procedure nor the routed tree behind it, so the handed-off constraints hold the
+budgets as plain numbers against the clock at the ``clk`` pin, one file for each mode and corner.
+
+``scripts/handoff_sdc.tcl`` writes them. It times the routed netlist and its SPEF at one corner under
+``constraints/func.sdc`` or ``constraints/shift.sdc``, as sign-off does, and reads the early and the late arrival
+at the pin that the procedure picked. It then copies the constraints line by line, leaves out the procedure, and
+writes every port delay with the arrival in it: an input delay adds the arrival to its budget and an output delay
+subtracts it, the early arrival for ``-min`` and the late one for ``-max``. Each file says that it is generated,
+names the pin and its arrivals and sets ``clk`` propagated. Time the block with clocks propagated and take the
+file of the corner that you time, since the arrivals differ from corner to corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Register clock pin
+     - Early arrival (ps)
+     - Late arrival (ps)
+   * - ``func_ss.sdc``
+     - ``u_stream_in.g_queue[7].word[29]$_DFF_P_/CLK``
+     - 186.229
+     - 222.963
+   * - ``func_tt.sdc``
+     - ``u_complex_mul.g_lane[3].imag_result[15]$_DFF_P_/CLK``
+     - 137.345
+     - 161.792
+   * - ``func_ff.sdc``
+     - ``u_decode.bundle[72]$_DFF_P_/CLK``
+     - 109.700
+     - 129.438
+   * - ``shift_ss.sdc``
+     - ``u_report_out.report_word[11]$_DFFE_PP_/CLK``
+     - 188.264
+     - 224.076
+   * - ``shift_tt.sdc``
+     - ``u_stream_in.full_cycles[1]$_DFFE_PP_/CLK``
+     - 138.627
+     - 162.764
+   * - ``shift_ff.sdc``
+     - ``u_stream_in.skipped_count[4]$_DFF_P_/CLK``
+     - 110.923
+     - 129.686
+
+The arrivals come from the routed design of run 13. At SS, for example, the west inputs get ``-max 622.963``
+(400 ps plus the late arrival) and ``-min 186.229``, and ``in_ready`` gets ``-max 177.037`` and ``-min -186.229``.
+
+The constraints check (``scripts/check_sdc_views.py``) times the routed design once under each handed-off file and
+once under the project's constraints of the same mode and corner, and compares the setup and hold slack of every
+port, rise and fall. It allows them to differ by 0.01 ps. The delays are written to 0.001 ps, which rounds them by
+at most 0.0005 ps. The timer keeps times in single precision, whose step is at most 0.001 ps below 16,384 ps, where
+the shift mode's required times lie, so the few additions behind a slack add less than 0.003 ps. A budget that is
+wrong by 0.1 ps is still caught. In run 13 no slack differed by more than 0.001 ps. The check also fails on a
+file that reads another file, names the procedure or a reference pin, or gives a port delay that is not a number.
+
 Scan
 ====
 
@@ -423,6 +540,96 @@ set, since the detector reads ``p0`` only at its start. A program packet stops a
 time, as the Stop, flush and restart section of the specification describes, and the report words already
 completed are kept.
 
+Engineering changes
+===================
+
+The block carries spare cells, so that a fix found after the base layers are made can change its function by
+metal masks alone. Their plan is given in the specification's floorplan section (Spare cells), and
+``misima_sync_spares.txt`` lists every cluster with its grid point and the point that it was laid out around.
+
+There are 60 clusters, 38 on the points of a 19.008 x 17.28 um grid and 22 in the middle of the grid squares that
+hold the operand network and the complex multiplier. Ten grid points lie on the macros or in the keep-out and have
+no cluster. Each cluster holds the cells below, so the block has 840 spares, of which 720 are gates and flops and
+120 are tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - In the block
+     - Farthest standard cell (um)
+     - Farthest in the dense squares (um)
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 120
+     - 18.2
+     - 10.3
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 120
+     - 18.6
+     - 10.2
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 120
+     - 18.8
+     - 10.0
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - 60
+     - 18.4
+     - 10.6
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 60
+     - 19.3
+     - 10.6
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 60
+     - 18.0
+     - 10.3
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 60
+     - 18.5
+     - 10.3
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 60
+     - 18.5
+     - 10.6
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - 60
+     - 18.6
+     - 10.4
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 120
+     - 
+     - 
+
+The distances are measured by ``scripts/check_spares.py`` on the final design of run 14, from the middle of every
+standard cell to the middle of the nearest spare of each type, along the routing directions. The plan allows 21 um
+and 12 um.
+
+A metal-only change takes a spare as follows. The input's wire to the cluster's tie net is cut, and the input is
+routed to its new driver, while the tie net stays whole for the other inputs. The output, which is open, is routed to
+its loads. The spare flop is already on a leaf of the clock tree, with its clock balanced. Its data, scan input and
+scan enable are tied low. A flop taken by a fix therefore stays outside the scan chains, unless the fix also routes a
+chain through its scan input and output, and the test program must then be told the new chain length. The spare
+clock gate's clock, enable and test enable are tied low. Connect its clock to the nearest leaf net of the tree, its
+test enable to ``scan_en`` and its enable to the new logic, and time the new registers against the tree. A 2:1
+multiplexer is an ``AO22x1`` with one of the cluster's ``INVx2`` on the select, since the kit has no multiplexer
+cell.
+
+Such a change keeps every cell, tap and filler in its place and orientation, so the base layers stay as they are and
+only wires and vias on M2 to M7 change. The power grid on M5 to M9 is left alone. Sign-off's ``frozen`` check with
+``keep = ["base_layers"]`` against the released ``final.def`` confirms that a changed layout is metal-only, and the
+timing, DRC and LVS checks must pass again on the new wires.
+
 Estimates
 =========
 
@@ -444,6 +651,9 @@ The SRAM macros have typical timing and power views only. The figures below rest
    * - Leakage at TT, 773.4 uW in the SRAMs against 9.43 uW in the cells
      - the SRAMs' leakage comes from their typical views
      - run 13, ``scripts/leakage.tcl``
+   * - ``cell_leakage_power`` of the Liberty views, 773.4 uW of it in the SRAMs at every corner
+     - the SRAMs' leakage comes from their typical views, at SS and FF too
+     - run 13, ``scripts/block_leakage.py``
    * - Minimum period of 1,106.0 ps at SS in the Liberty views
      - the SRAMs' typical delays are derated by 10% instead of being taken at SS and FF
      - run 13, the SS Liberty view

@@ -115,3 +115,31 @@ build = "python3 tests/faults/drc_spacing.py --gds build/flow/misima_sync.gds"
 command = "make -C flow -f views.mk recheck-drc-windows"
 says = "not stock: M3.S.1"
 needs = ["build/flow/misima_sync.gds"]
+
+[[fault]]
+name = "lef_symmetry_rotated"
+build = "python3 tests/faults/lef_symmetry_rotated.py --lef build/views/misima_sync.lef"
+command = "make -C flow -f views.mk recheck-lef"
+says = "FAIL symmetry X Y"
+needs = ["build/views/misima_sync.lef", "build/flow/final.def"]
+
+[[fault]]
+name = "liberty_cell_area"
+build = "python3 tests/faults/liberty_cell_area.py --liberty build/views/misima_sync_tt.lib --model build/flow/views/timing_model_tt.lib"
+command = "make -C flow -f views.mk recheck-liberty"
+says = "FAIL area"
+needs = ["build/views/*.lib", "build/views/misima_sync.v", "build/flow/views/*", "build/flow/lib/*.lib", "build/flow/final.def"]
+
+[[fault]]
+name = "sdc_budget_changed"
+build = "python3 tests/faults/sdc_budget_changed.py --sdc build/views/func_ss.sdc"
+command = "make -C flow -f views.mk recheck-sdc"
+says = "FAIL func SS: every port's slack under the handed-off constraints"
+needs = ["build/views/*.sdc", "build/views/*.spef", "build/views/misima_sync.v", "build/flow/views/*", "build/flow/lib/*.lib"]
+
+[[fault]]
+name = "spare_removed"
+build = "python3 tests/faults/spare_removed.py --def build/flow/final.def"
+command = "make -C flow -f backend.mk recheck-spares"
+says = "FAIL every cluster holds 14 cells as planned"
+needs = ["build/flow/final.def", "build/flow/13_vt.v", "build/flow/6_spares.def", "build/flow/misima_sync.gds"]
