@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 11_drc_windows,2026-12-21,b5a8793,sign-off drc on 14 seeds,n/a,n/a,n/a,0,0,5810,"140 of 176 windows drawn by seeds 1 to 120, all 14 runs pass; the other 36 (macros, keep-out, one corner) pass the project's window check with the platform deck"
 12_timing_correlation,2026-12-21,d9d5685,leakage recovery,n/a,n/a,n/a,0,n/a,n/a,"flow on sign-off's extraction within 1.4 ps of sign-off on the 200 worst setup endpoints; recovery margins 5 ps; cell leakage at TT 9.44 uW"
 13_release,2026-12-21,4a04734,sign-off and release,0.005,0.000,0.0146,0,0,5810,"SIGNOFF PASS from a clean checkout: 29 passed, faults 9 of 9, die area 15,459.5 um2 within the goal; RVT 88.7%; cell leakage 9.43 uW at TT; IR 1.61%; power 33.1 mW"
+14_release_1_1,2026-12-21,90da8ff,sign-off and release,0.005,0.000,0.0113,0,0,5914,"SIGNOFF PASS from a clean checkout: 29 passed, release 30 passed, faults 13 of 13; 840 spare cells (1.55% besides ties), each type within 19.3 um; handed-off constraints within 0.01 ps; RVT 91.5%; power 33.4 mW"

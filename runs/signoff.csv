@@ -4,16 +4,16 @@ misima_sync,bench_cycles_per_vector,12.1
 misima_sync,bench_lanes,4
 misima_sync,bench_steady_end_ns,13084.2
 misima_sync,bench_steady_start_ns,1036.6
-misima_sync,cell_area_um2,5809.58
+misima_sync,cell_area_um2,5914.19
 misima_sync,core_area_um2,15459.5
 misima_sync,die_area_um2,15459.5
 misima_sync,excepted_endpoints,0
 misima_sync,exceptions,2
-misima_sync,hold_slack_ns,0.014579
+misima_sync,hold_slack_ns,0.011292
 misima_sync,period_ns,1.111
-misima_sync,power_mw,33.0876
-misima_sync,setup_slack_ns,0.00504
+misima_sync,power_mw,33.3744
+misima_sync,setup_slack_ns,0.005088
 misima_sync,synth_cells,39937
 misima_sync,throughput_msps,297.55
 misima_sync,timed_endpoints,23682
-misima_sync,wire_length_um,320140
+misima_sync,wire_length_um,321385
