@@ -9,7 +9,7 @@ chip has two copies, one for each receive chain, and they share nothing. Each co
 streams, scan ports, supply straps and monitor keep-out, so you can clock, reset and test each one alone.
 
 What is seen at the ports is specified in the interface description (Misima-SYNC interface), and the function
-behind them in the Misima-SYNC specification. Every figure that comes from the layout is taken from run 13, the
+behind them in the Misima-SYNC specification. Every figure that comes from the layout is taken from run 14, the
 sign-off run of the released design on a clean build, and each table that holds one names its source.
 
 Placing the block
@@ -96,33 +96,33 @@ both figures into the view, and a comment at the head of the view names their so
      - SRAM models (uW)
    * - SS
      - 15,459.4656
-     - 908,789,630
-     - 135.39
+     - 908,645,247
+     - 135.25
      - 773.40
    * - TT
      - 15,459.4656
-     - 785,619,235
-     - 12.22
+     - 785,502,084
+     - 12.10
      - 773.40
    * - FF
      - 15,459.4656
-     - 780,623,161
-     - 7.22
+     - 780,591,083
+     - 7.19
      - 773.40
 
-These figures were measured on the routed design of run 13. The SRAM models have a typical view only, so their
+These figures were measured on the routed design of run 14. The SRAM models have a typical view only, so their
 773.4 uW is the same in every view and is an estimate (see Estimates). The view check
 (``scripts/check_liberty.py``) holds ``area`` to the final DEF's die area within 0.001 um2 and
 ``cell_leakage_power`` to the measurement within 1 ppm. It also sums, over every instance, the lowest and the
-highest leakage among the cell's states, and fails on a figure outside that range (862.9 to 963.8 uW at SS, 782.9
-to 788.5 uW at TT and 778.2 to 783.4 uW at FF in run 13). The range is the tolerance, because whatever the signal
+highest leakage among the cell's states, and fails on a figure outside that range (863.7 to 960.6 uW at SS, 782.9
+to 788.1 uW at TT and 778.3 to 783.2 uW at FF in run 14). The range is the tolerance, because whatever the signal
 probabilities are, each cell leaks between its lowest and its highest state.
 
-Note that the Vt report gives less, 9.47 uW for the cells at TT, because it takes each instance's leakage from the
+Note that the Vt report gives less, 9.50 uW for the cells at TT, because it takes each instance's leakage from the
 timer's power report. The timer weights each state by the product of its pins' probabilities as if they were
 independent, the output pin included, so the weights of a cell's states add up to less than one (one half for an
 inverter whose input is high half the time). It also gives no power to 86 inverters fed by SRAM read data. Its
-figures lie at or below the least that the states allow (9.47 uW for the cells at TT), so the views take the
+figures lie at or below the least that the states allow (9.50 uW for the cells at TT), so the views take the
 libraries' average instead.
 
 Pins
@@ -131,7 +131,7 @@ Pins
 The signal pins sit on the west, east and south edges in bus order, and the north edge has none. The table gives
 the centre of each pin along its edge, on y for the west and east edges and on x for the south edge. Each pin is
 0.024 um wide and reaches 0.3 um into the block. The abstract is the reference. The table is written from the
-abstract of run 13 by ``scripts/pin_table.py``, whose command stands at the head of the generated
+abstract of run 14 by ``scripts/pin_table.py``, whose command stands at the head of the generated
 ``doc/integration_pins.rst``, so that you can write it again from a new abstract.
 
 .. include:: integration_pins.rst
@@ -174,16 +174,16 @@ covers the block and the chip's grid together, because their drops add.
      - 3% of 0.7 V (21 mV)
      - specification, Power grid
    * - Drop inside the block, worse rail
-     - 1.61% (11.3 mV) on ``VDD``, an estimate; 1.23% (8.6 mV) on ``VSS``
-     - run 13, sign-off's IR check
+     - 1.62% (11.3 mV) on ``VDD``, an estimate; 1.24% (8.7 mV) on ``VSS``
+     - run 14, sign-off's IR check
    * - Left for the chip's grid, from its supply to the strap ends
-     - 1.39% (about 9.7 mV)
+     - 1.38% (about 9.7 mV)
      - 3% less the block's drop
    * - Block power at TT on the workload
-     - 33.1 mW, of which 25.4 mW in the SRAM macros, an estimate
-     - run 13, sign-off's power check
+     - 33.4 mW, of which 25.4 mW in the SRAM macros, an estimate
+     - run 14, sign-off's power check
 
-Your grid must hold its own drop to every strap end within the 1.39% that is left, at the north and at the south
+Your grid must hold its own drop to every strap end within the 1.38% that is left, at the north and at the south
 end of every strap. A strap fed at one end only raises the block's share above the figure measured.
 
 Monitor keep-out
@@ -193,7 +193,7 @@ The north-east corner of the block, 40 x 30 um from (112.28, 71.52) to (152.28, 
 chip's thermal and process monitor. The layout holds no cell there and no wire or via on M1 to M7, so the monitor
 can use those layers and reach them across the north and east edges. The block's M8 and M9 straps cross the corner
 above it, carry ``VDD`` and ``VSS`` and are joined there by M8-to-M9 vias, so the monitor must stay on M7 and
-below. The tables are written from the routed DEF of run 13.
+below. The tables are written from the routed DEF of run 14.
 
 .. include:: integration_pins.rst
    :start-after: .. keep-out
@@ -201,7 +201,7 @@ below. The tables are written from the routed DEF of run 13.
 
 A placer or router that reads only the abstract can use the corner only on the layers that the abstract leaves
 free there. The table below gives, for each layer, the share of the outline and of the keep-out that the abstract
-of run 13 obstructs. It shows 0% in the keep-out on M1 to M7, so you can place and route the monitor from the
+of run 14 obstructs. It shows 0% in the keep-out on M1 to M7, so you can place and route the monitor from the
 abstract. M8 is obstructed where the block's straps cross the corner, and the M9 straps are supply pins.
 
 .. include:: integration_pins.rst
@@ -212,11 +212,11 @@ Clock
 =====
 
 ``clk`` is the block's only clock, with a period of 1,111 ps (900 MHz) in function and 10 ns (100 MHz) in scan
-shift. The block's own tree starts at a root buffer on the ``clk`` pin and reaches 5,641 registers and the six SRAM
-clock pins, each SRAM balanced with the registers. The port budgets count from the mean clock arrival at the
-block's registers, so balance the ``clk`` pin of each copy against the chip's registers that talk to it by the mean
-insertion delay below, at each corner. The Liberty views also carry the tree as the minimum and maximum clock tree
-paths of the ``clk`` pin, for tools that balance from those.
+shift. The block's own tree starts at a root buffer on the ``clk`` pin and reaches 5,701 registers (the 5,641 of the
+scan chains and the 60 spare flops) and the six SRAM clock pins, each SRAM balanced with the registers. The port
+budgets count from the mean clock arrival at the block's registers, so balance the ``clk`` pin of each copy against
+the chip's registers that talk to it by the mean insertion delay below, at each corner. The Liberty views also carry
+the tree as the minimum and maximum clock tree paths of the ``clk`` pin, for tools that balance from those.
 
 .. list-table::
    :header-rows: 1
@@ -227,25 +227,25 @@ paths of the ``clk`` pin, for tools that balance from those.
      - Skew (ps)
      - SRAM clock pins from the mean (ps)
    * - SS
-     - 224.2
-     - 209.0 to 240.4
-     - 31.4
-     - -9.8 to +1.4
+     - 229.4
+     - 215.8 to 245.5
+     - 29.7
+     - -9.3 to -0.8
    * - TT
-     - 163.2
-     - 150.9 to 176.0
-     - 25.1
-     - -5.7 to +1.8
+     - 168.1
+     - 159.1 to 181.7
+     - 22.6
+     - -7.3 to -0.7
    * - FF
-     - 130.0
-     - 118.8 to 140.5
-     - 21.7
-     - -3.7 to +1.8
+     - 134.8
+     - 126.5 to 147.1
+     - 20.6
+     - -6.9 to -0.8
 
-These figures come from run 13, measured by ``scripts/clock_skew.tcl`` on the routed design after leakage recovery,
+These figures come from run 14, measured by ``scripts/clock_skew.tcl`` on the routed design after leakage recovery,
 with the flow's extraction and against a bound of 40 ps. They are late arrivals, with the 5% OCV derate on the
-clock path. Sign-off's clock check of run 13 puts the mean arrival at the 217 registers that face the ports at
-204.6 ps at SS, 149.6 ps at TT and 119.6 ps at FF, and gives a skew of 27.9 ps. The port budgets
+clock path. Sign-off's clock check of run 14 puts the mean arrival at the 217 registers that face the ports at
+210.5 ps at SS, 155.0 ps at TT and 124.6 ps at FF, and gives a skew of 25.5 ps. The port budgets
 below count from that mean, so balance to these figures.
 
 The block was closed with the margins below, set in ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
@@ -320,14 +320,17 @@ counted from the mean clock arrival at the block's registers, with 0 ps as the m
 closed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF, so a weaker driver or a
 heavier load takes time from your side. Every output comes straight from a register, and no input reaches an output
 without a register between them. The one exception is ``rpt_data[33:32]``, bits 1:0 of the sample index, which are
-always 0 at four lanes and are tied low by two ``TIELOx1_ASAP7_75t_R`` cells in the netlist of run 13, so the
+always 0 at four lanes and are tied low by two ``TIELOx1_ASAP7_75t_R`` cells in the netlist of run 14, so the
 Liberty views give them no timing arc. ``scan_en`` has no arc either, because ``func.sdc`` holds it at 0. In scan
 shift every port has 4 ns, 40% of the 10 ns period.
 
 For the chip's own timing, use the Liberty views, whose arcs hold the block's side. The view check
 (``scripts/check_liberty.py``) times every port of the routed design and of the Liberty view at each corner, and
-it allows the view's slack to be at most 2 ps above and 10 ps below the routed design's. In run 13 the views stay
-between 0.53 ps above (setup of ``rpt_ready`` at SS) and 7.85 ps below (hold of ``rpt_ready`` at SS).
+it allows the view's slack to be at most 2 ps above and 20 ps below the routed design's. The lower bound is wide
+because the router's timer, which writes the views, takes a late ``OAI322xp33`` arc on the ``rpt_ready`` path
+slower at SS than the sign-off timer does, and a view that reads a port worse than the block only costs you margin.
+In run 14 the views stay between 0.22 ps above (setup of ``scan_in[7]`` at SS) and 15.67 ps below (setup of
+``rpt_ready`` at SS).
 
 .. list-table::
    :header-rows: 1
@@ -403,48 +406,48 @@ file of the corner that you time, since the arrivals differ from corner to corne
      - Early arrival (ps)
      - Late arrival (ps)
    * - ``func_ss.sdc``
-     - ``u_stream_in.g_queue[7].word[29]$_DFF_P_/CLK``
-     - 186.229
-     - 222.963
+     - ``u_operand_net.g_vector[2].operand[108]$_DFF_P_/CLK``
+     - 191.644
+     - 229.268
    * - ``func_tt.sdc``
-     - ``u_complex_mul.g_lane[3].imag_result[15]$_DFF_P_/CLK``
-     - 137.345
-     - 161.792
+     - ``u_vector_regfile_1.g_entry[0].value[15]$_DFF_P_/CLK``
+     - 142.259
+     - 167.655
    * - ``func_ff.sdc``
-     - ``u_decode.bundle[72]$_DFF_P_/CLK``
-     - 109.700
-     - 129.438
+     - ``u_vector_regfile_3.g_entry[2].value[27]$_DFF_P_/CLK``
+     - 114.226
+     - 135.065
    * - ``shift_ss.sdc``
-     - ``u_report_out.report_word[11]$_DFFE_PP_/CLK``
-     - 188.264
-     - 224.076
+     - ``u_report_out.queue_count[1]$_DFF_P_/CLK``
+     - 194.881
+     - 234.129
    * - ``shift_tt.sdc``
-     - ``u_stream_in.full_cycles[1]$_DFFE_PP_/CLK``
-     - 138.627
-     - 162.764
+     - ``spare_x14y02_sdfh_0/CLK``
+     - 144.816
+     - 170.729
    * - ``shift_ff.sdc``
-     - ``u_stream_in.skipped_count[4]$_DFF_P_/CLK``
-     - 110.923
-     - 129.686
+     - ``u_stream_in.remaining[2]$_DFFE_PP_/CLK``
+     - 116.423
+     - 136.530
 
-The arrivals come from the routed design of run 13. At SS, for example, the west inputs get ``-max 622.963``
-(400 ps plus the late arrival) and ``-min 186.229``, and ``in_ready`` gets ``-max 177.037`` and ``-min -186.229``.
+The arrivals come from the routed design of run 14. At SS, for example, the west inputs get ``-max 629.268``
+(400 ps plus the late arrival) and ``-min 191.644``, and ``in_ready`` gets ``-max 170.732`` and ``-min -191.644``.
 
 The constraints check (``scripts/check_sdc_views.py``) times the routed design once under each handed-off file and
 once under the project's constraints of the same mode and corner, and compares the setup and hold slack of every
 port, rise and fall. It allows them to differ by 0.01 ps. The delays are written to 0.001 ps, which rounds them by
 at most 0.0005 ps. The timer keeps times in single precision, whose step is at most 0.001 ps below 16,384 ps, where
 the shift mode's required times lie, so the few additions behind a slack add less than 0.003 ps. A budget that is
-wrong by 0.1 ps is still caught. In run 13 no slack differed by more than 0.001 ps. The check also fails on a
+wrong by 0.1 ps is still caught. In run 14 no slack differed by more than 0.001 ps. The check also fails on a
 file that reads another file, names the procedure or a reference pin, or gives a port delay that is not a number.
 
 Scan
 ====
 
-Every register of the block is a mux-D scan flop on one of eight chains, stitched by placement after the first
-global placement. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The six SRAM macros are outside the
-chains. ``scan_en`` selects the scan input of every flop and opens every clock gate through its test enable, so
-every register shifts.
+Every register of the design is a mux-D scan flop on one of eight chains, stitched by placement after the first
+global placement. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The six SRAM macros and the 60 spare
+flops are outside the chains (see Engineering changes). ``scan_en`` selects the scan input of every chained flop and
+opens every clock gate of the design through its test enable, so every register on the chains shifts.
 
 .. list-table::
    :header-rows: 1
@@ -460,14 +463,14 @@ every register shifts.
      - inverted
 
 Each flop shifts through its inverting output, so a chain with an odd number of flops inverts. The chains come
-from run 13, traced by ``scripts/scan_chains.py`` on the routed netlist, and hold 5,641 flops in all. A full load
-or unload takes 706 shift cycles, 7.06 us at 100 MHz. The shift simulation of run 13 shifted a pattern through
+from run 14, traced by ``scripts/scan_chains.py`` on the routed netlist, and hold 5,641 flops in all. A full load
+or unload takes 706 shift cycles, 7.06 us at 100 MHz. The shift simulation of run 14 shifted a pattern through
 every chain with ``rst_n`` held high.
 
 Shift at 100 MHz at most, with ``scan_en`` held high for the whole shift, as ``constraints/shift.sdc`` assumes.
 Neither mode times ``scan_en`` itself, since each holds it constant, so change it only while ``clk`` is stopped or
-in a cycle at the shift rate. The ``scan_en`` pin loads its driver with about 18 fF (17.4 fF at SS and 18.1 fF at
-FF in the Liberty views of run 13), so size its driver for that load. In function ``scan_en`` must stay low.
+in a cycle at the shift rate. The ``scan_en`` pin loads its driver with about 20 fF (19.6 fF at SS and 20.4 fF at
+FF in the Liberty views of run 14), so size its driver for that load. In function ``scan_en`` must stay low.
 
 Loading a program
 =================
@@ -548,9 +551,9 @@ metal masks alone. Their plan is given in the specification's floorplan section 
 ``misima_sync_spares.txt`` lists every cluster with its grid point and the point that it was laid out around.
 
 There are 60 clusters, 38 on the points of a 19.008 x 17.28 um grid and 22 in the middle of the grid squares that
-hold the operand network and the complex multiplier. Ten grid points lie on the macros or in the keep-out and have
-no cluster. Each cluster holds the cells below, so the block has 840 spares, of which 720 are gates and flops and
-120 are tie cells.
+hold the operand network and the complex multiplier. Ten grid points lie on the macros, in the keep-out or in the
+strip blocked for cells beside it, and have no cluster. Each cluster holds the cells below, so the block has 840
+spares, of which 720 are gates and flops and 120 are tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -641,24 +644,24 @@ The SRAM macros have typical timing and power views only. The figures below rest
    * - Figure
      - Why it is an estimate
      - Source
-   * - IR drop of 1.61%, and so the 1.39% left for the chip
+   * - IR drop of 1.62%, and so the 1.38% left for the chip
      - each SRAM's power is a fixed 1.5 mW or 2.5 mW (``[power.macro_mw]`` in ``signoff/misima_sync.limits.toml``)
        added to its typical view, and the activity comes from a simulation without cell delays
-     - run 13, sign-off's IR check
-   * - Power of 33.1 mW at TT, 25.4 mW of it in the SRAMs
+     - run 14, sign-off's IR check
+   * - Power of 33.4 mW at TT, 25.4 mW of it in the SRAMs
      - the same SRAM power figures
-     - run 13, sign-off's power check
-   * - Leakage at TT, 773.4 uW in the SRAMs against 9.43 uW in the cells
+     - run 14, sign-off's power check
+   * - Leakage at TT, 773.4 uW in the SRAMs against 9.46 uW in the cells
      - the SRAMs' leakage comes from their typical views
-     - run 13, ``scripts/leakage.tcl``
+     - run 14, ``scripts/leakage.tcl``
    * - ``cell_leakage_power`` of the Liberty views, 773.4 uW of it in the SRAMs at every corner
      - the SRAMs' leakage comes from their typical views, at SS and FF too
-     - run 13, ``scripts/block_leakage.py``
+     - run 14, ``scripts/block_leakage.py``
    * - Minimum period of 1,106.0 ps at SS in the Liberty views
      - the SRAMs' typical delays are derated by 10% instead of being taken at SS and FF
-     - run 13, the SS Liberty view
+     - run 14, the SS Liberty view
    * - Setup and hold slack of paths into and out of the SRAMs
      - the same derate
-     - run 13, sign-off's timing check
+     - run 14, sign-off's timing check
 
 The port arcs of the Liberty views do not pass through an SRAM, so they are not estimates.

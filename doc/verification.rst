@@ -114,8 +114,9 @@ The monitor's checks have these limits:
 The project's own checks
 ========================
 
-Each check below was run once on a bad input and seen to fail, as the table says. Only the floorplan check's bad
-input is part of continuous integration (``make -C flow check-fault``). ``make bench-faults`` plants the faults of
+Each check below was run once on a bad input and seen to fail, as the table says. Only the bad inputs of the
+floorplan check and the spare check are part of continuous integration (``make -C flow check-fault
+check-spares-fault``). ``make bench-faults`` plants the faults of
 the restart trace, stop positions, restart bit, exact waits, wait covers and core monitor again, each in its own
 copy of the vectors or of the testbench under ``build/bench_faults``, and fails unless every run fails with its
 expected line. It builds the testbench five times, four of them side by side, and takes about 30 minutes. The
@@ -128,6 +129,8 @@ others were run once by hand.
      - Bad input that made it fail
    * - Floorplan and scan check (``scripts/check_floorplan.tcl``)
      - a copy of the placed DEF with a scratchpad macro turned from MY to R0
+   * - Spare cells (``scripts/check_spares.py``)
+     - a copy of the placed DEF, and one of the final DEF, without the ``XOR2x1`` of cluster ``spare_x06y04``
    * - Flow stops (``flow/load.tcl``)
      - a misspelled port in a copy of the SDC; open scan inputs before stitching (unconstrained endpoints)
    * - Model self-test (``model/test_model.py``)
@@ -162,7 +165,8 @@ others were run once by hand.
    * - Leakage (``scripts/leakage.tcl``)
      - typical libraries without LVT
    * - Scan shift (``scripts/scan_chains.py``, ``scripts/scan_shift_tb.sv``)
-     - one chain's polarity flipped
+     - one chain's polarity flipped; a copy of the final netlist with the spare flop ``spare_x02y00_sdfh_0`` put into
+       a chain (the floorplan check's own count of spare flops on chains had no bad input)
    * - Four-state reset (``scripts/reset_xcheck_tb.sv``)
      - the output buffer of ``in_ready`` cut off
    * - GDS stream (``scripts/stream_gds.py``)
@@ -186,9 +190,9 @@ others were run once by hand.
 the missing leakage and the changed budget again, each in a copy under ``build/flow/views/fault``, and fails unless
 every check fails with its expected line.
 
-Twelve bad inputs also stand as ``[[fault]]`` entries in the sign-off configuration, and its ``faults`` check plants
+Thirteen bad inputs also stand as ``[[fault]]`` entries in the sign-off configuration, and its ``faults`` check plants
 each again in a copy of the project on every whole run. They are a placed cell in the keep-out (floorplan check),
 a scan enable tied low in the netlist (scan shift), ``rpt_valid`` left unreset (four-state reset check), a late
 SRAM clock (skew), an SLVT netlist (Vt mix), typical libraries without LVT (leakage), the moved LEF pin, the
-changed setup value, the M3 spacing error, an abstract that allows R90, a timing view with the cells' area and the
-changed port budget.
+changed setup value, the M3 spacing error, an abstract that allows R90, a timing view with the cells' area, the
+changed port budget and a spare taken out of the final DEF (spare check).
