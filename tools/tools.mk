@@ -46,3 +46,7 @@ equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# One layout run of a script, with its log where the caller says
+# $(1): script, $(2): log file
+layout_logged = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
