@@ -66,14 +66,14 @@ $(VIEW_WORK)/timing_model_%.lib $(VIEWS)/misima_sync_%.spef: $(BUILD)/final.odb 
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/timing_model_$(corner).lib)
 
 # Leakage of the hand-off netlist at each corner, from every Vt's library and the SRAM models
-$(VIEW_WORK)/leakage_%.txt: $(VIEWS)/misima_sync.v $(SCRIPTS)/block_leakage.py $(VIEW_LIBS)
+$(VIEW_WORK)/leakage_%.txt: $(VIEWS)/misima_sync.v $(SCRIPTS)/block_leakage.py $(SCRIPTS)/liberty.py $(VIEW_LIBS)
 	@mkdir -p $(VIEW_WORK)
 	$(PYTHON) $(SCRIPTS)/block_leakage.py --corner $* --netlist $(VIEWS)/misima_sync.v --liberty $(call view_libs,$*) \
 		--report $@
 
 # Timing model with the outline's area and the leakage of its corner
 $(VIEWS)/misima_sync_%.lib: $(VIEW_WORK)/timing_model_%.lib $(VIEW_WORK)/leakage_%.txt $(BUILD)/final.def \
-		$(SCRIPTS)/block_liberty.py
+		$(SCRIPTS)/block_liberty.py $(SCRIPTS)/liberty.py
 	$(PYTHON) $(SCRIPTS)/block_liberty.py --corner $* --model $< --def $(BUILD)/final.def \
 		--leakage $(VIEW_WORK)/leakage_$*.txt --out $@
 
@@ -112,18 +112,19 @@ $(VIEWS)/shift_%.sdc $(VIEW_WORK)/ports_shift_%_source.txt: $(SDC_SHIFT) $(VIEWS
 	@mkdir -p $(VIEW_WORK) $(LOGS)
 	HANDOFF=$(VIEWS)/shift_$*.sdc $(call sdc_timing,$(SDC_SHIFT),$*,$(VIEW_WORK)/ports_shift_$*_source.txt,handoff_sdc_shift_$*)
 
-# Vt report from each instance's power at TT, before and after the leakage recovery
+# Each instance's power at TT from the timer, before and after the leakage recovery
 $(VIEW_WORK)/power_%.txt: $(BUILD)/%.odb $(SCRIPTS)/leakage_instances.tcl $(LIBS_TT) $(LIBS_MACRO) $(SDC_FUNC)
 	@mkdir -p $(VIEW_WORK) $(LOGS)
 	NETLIST=$(BUILD)/$*.v LIBS="$(LIBS_TT) $(LIBS_MACRO)" REPORT=$@ \
 		$(call timing,$(SCRIPTS)/leakage_instances.tcl,power_$*)
 
+# Vt report with the leakage from the TT libraries of every Vt as the Liberty views take it, and the timer's beside it
 $(VIEWS)/misima_sync_vt.txt: $(VIEW_WORK)/power_$(FINAL).txt $(VIEW_WORK)/power_$(VT_BEFORE).txt \
-		$(SCRIPTS)/vt_report.py
+		$(SCRIPTS)/vt_report.py $(SCRIPTS)/liberty.py $(call view_libs,tt)
 	@mkdir -p $(VIEWS)
 	$(PYTHON) $(SCRIPTS)/vt_report.py --netlist $(BUILD)/$(FINAL).v --power $(VIEW_WORK)/power_$(FINAL).txt \
 		--before-netlist $(BUILD)/$(VT_BEFORE).v --before-power $(VIEW_WORK)/power_$(VT_BEFORE).txt \
-		--liberty $(LIBS_TT) $(LIBS_MACRO) --out $@
+		--liberty $(call view_libs,tt) --out $@
 
 # Kernel programs of the throughput and power runs, as source, bundles and program packet
 $(VIEWS)/kernels/%.s: $(ROOT)/tests/cases/%.s
@@ -169,7 +170,7 @@ liberty_check = $(PYTHON) $(SCRIPTS)/check_liberty.py --corner $(1) --liberty $(
 	--flat $(VIEW_WORK)/flat_$(1).txt --model $(3) --def $(BUILD)/final.def --leakage $(VIEW_WORK)/leakage_$(1).txt \
 	--cell-liberty $(call view_libs,$(1)) --report $(4)
 
-check_liberty: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_liberty.py $(BUILD)/final.def \
+check_liberty: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_liberty.py $(SCRIPTS)/liberty.py $(BUILD)/final.def \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/flat_$(corner).txt $(VIEW_WORK)/model_$(corner).txt \
 		$(VIEW_WORK)/leakage_$(corner).txt)
 	status=0; $(foreach corner,$(VIEW_CORNERS),$(call liberty_check,$(corner),$(VIEWS)/misima_sync_$(corner).lib,\

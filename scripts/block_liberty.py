@@ -5,11 +5,7 @@ import os
 import re
 import sys
 
-PREFIXES = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0}
-
-
-class Fault(Exception):
-    pass
+from liberty import Fault, power_unit, read_leakage
 
 
 def die_area(path):
@@ -34,28 +30,6 @@ def die_area(path):
     raise Fault(f"{path}: no DIEAREA")
 
 
-def leakage_watts(path, corner):
-    """Total leakage of the block from the measurement report, in watts."""
-    if not os.path.isfile(path):
-        raise Fault(f"{path} is missing")
-    with open(path) as handle:
-        text = handle.read()
-    match = re.fullmatch(r"misima_sync leakage at (\w+) of \S+: total ([\d.]+) uW, cells ([\d.]+) uW, "
-                         r"SRAM macros ([\d.]+) uW\n", text)
-    if match is None:
-        raise Fault(f"{path}: unparsed report: {text.strip()[:120]!r}")
-    if match.group(1).lower() != corner.lower():
-        raise Fault(f"{path} is at {match.group(1)}, not {corner.upper()}")
-    return float(match.group(2)) * 1e-6
-
-
-def power_unit(text, path):
-    match = re.search(r'\n\s*leakage_power_unit\s*:\s*"?([\d.]+)\s*([fpnum]?)W"?\s*;', text)
-    if match is None:
-        raise Fault(f"{path}: no leakage_power_unit")
-    return float(match.group(1)) * PREFIXES[match.group(2)], f"{match.group(1)}{match.group(2)}W"
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
@@ -69,7 +43,7 @@ def main():
     print(f"block_liberty: reading {args.model}, {args.def_file} and {args.leakage}")
     try:
         area, width, height = die_area(args.def_file)
-        leakage = leakage_watts(args.leakage, args.corner)
+        leakage = read_leakage(args.leakage, args.corner)
         with open(args.model) as handle:
             text = handle.read()
         scale, unit = power_unit(text, args.model)

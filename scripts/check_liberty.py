@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from liberty import Fault, cell_leakage, pin_groups, read_leakage, read_liberty, read_masters, unit, watts
+
 # The model may read a port's slack at most 2 ps better and at most 20 ps worse than the routed design does.
 # Both are timed in the same context, so what differs is the model itself: its tables are interpolated at the
 # 4 fF port load, which falls between index points (under 1 ps seen), and its arcs come from the router's own
@@ -22,127 +24,6 @@ CONTEXTS = ["bare", "driven"]
 # The outline's area is exact to the DEF's grid, and the leakage is written from the measurement to 1 ppm
 AREA_UM2 = 0.001
 LEAKAGE_RELATIVE = 1e-6
-PREFIXES = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0}
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
-
-
-class Fault(Exception):
-    pass
-
-
-# Liberty reader: every token must fit a group, a simple attribute or a complex attribute
-TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
-
-
-def tokens(text, path):
-    line = 1
-    position = 0
-    while position < len(text):
-        match = TOKEN.match(text, position)
-        if match is None:
-            raise Fault(f"{path}:{line}: unreadable text {text[position:position + 20]!r}")
-        value = match.group(0)
-        if not (value.isspace() or value.startswith("/*") or value == "\\\n"):
-            yield value, line
-        line += value.count("\n")
-        position = match.end()
-
-
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attributes = {}
-        self.complex = defaultdict(list)
-        self.groups = []
-
-    def find(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-def read_liberty(path, header_only=False):
-    if not os.path.isfile(path):
-        raise Fault(f"{path} is missing")
-    with open(path) as handle:
-        text = handle.read()
-    if header_only:
-        # The kit's cell groups are not all well formed, and only the library's own attributes are needed
-        match = re.search(r"\n\s*cell\s*\(", text)
-        if match is None:
-            raise Fault(f"{path}: no cell group")
-        text = text[:match.start()] + "\n}\n"
-    stream = list(tokens(text, path))
-    index = 0
-
-    def take(expected=None):
-        nonlocal index
-        if index >= len(stream):
-            raise Fault(f"{path}: ends early")
-        value, line = stream[index]
-        if expected is not None and value != expected:
-            raise Fault(f"{path}:{line}: {expected!r} expected, {value!r} found")
-        index += 1
-        return value
-
-    def statement(parent):
-        name = take()
-        line = stream[index - 1][1]
-        if name in "(){}:;,":
-            raise Fault(f"{path}:{line}: unparsed token {name!r}")
-        following = take()
-        if following == ":":
-            values = []
-            while stream[index][0] != ";":
-                values.append(take())
-            take(";")
-            parent.attributes[name] = " ".join(values).strip('"')
-        elif following == "(":
-            args = []
-            while stream[index][0] != ")":
-                value = take()
-                if value != ",":
-                    args.append(value.strip('"'))
-            take(")")
-            after = take()
-            if after == "{":
-                group = Group(name, args)
-                while stream[index][0] != "}":
-                    statement(group)
-                take("}")
-                parent.groups.append(group)
-            elif after == ";":
-                parent.complex[name].append(args)
-            else:
-                raise Fault(f"{path}:{stream[index - 1][1]}: ';' or '{{' expected after {name}(...)")
-        else:
-            raise Fault(f"{path}:{line}: unparsed statement at {name!r}")
-
-    top = Group("file", [])
-    while index < len(stream):
-        statement(top)
-    libraries = top.find("library")
-    if len(libraries) != 1 or top.attributes or top.complex:
-        raise Fault(f"{path}: one library group and nothing else expected")
-    return libraries[0]
-
-
-def unit(library, name):
-    if name in library.attributes:
-        return library.attributes[name].lower()
-    if name in library.complex:
-        return ",".join(library.complex[name][0]).lower()
-    return "none"
-
-
-def pin_groups(cell):
-    pins = {}
-    for group in cell.groups:
-        if group.kind == "pin":
-            pins[group.args[0]] = group
-        elif group.kind == "bus":
-            for pin in group.find("pin"):
-                pins[pin.args[0]] = pin
-    return pins
 
 
 def read_ports(path):
@@ -209,80 +90,6 @@ def read_die(path):
     raise Fault(f"{path}: no DIEAREA")
 
 
-def read_masters(path):
-    masters = defaultdict(int)
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
-            if match and match.group(1) not in KEYWORDS:
-                masters[match.group(1)] += 1
-    if not masters:
-        raise Fault(f"{path}: no instances")
-    return masters
-
-
-def watts(text):
-    match = re.fullmatch(r"([\d.]+)\s*([fpnum]?)w", text.lower())
-    if match is None:
-        raise Fault(f"unreadable power unit {text!r}")
-    return float(match.group(1)) * PREFIXES[match.group(2)]
-
-
-# Leakage of every cell of the given libraries in W: least and greatest over its states, and the library's average.
-# The kit's cell groups are read by pattern, since not all of them are well formed.
-def cell_leakage(paths):
-    cells = {}
-    for path in paths:
-        if not os.path.isfile(path):
-            raise Fault(f"{path} is missing")
-        with open(path) as handle:
-            text = handle.read()
-        match = re.search(r'\n\s*leakage_power_unit\s*:\s*"?([^";]+?)"?\s*;', text)
-        if match is None:
-            raise Fault(f"{path}: no leakage_power_unit")
-        scale = watts(match.group(1))
-        starts = list(re.finditer(r'\n\s*cell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text))
-        for index, start in enumerate(starts):
-            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-            body = text[start.end():end]
-            states = defaultdict(float)
-            average = None
-            for group in re.finditer(r"\bleakage_power\s*\(\s*\)\s*\{([^{}]*)\}", body):
-                value = re.search(r"\bvalue\s*:\s*([-+\d.eE]+)", group.group(1))
-                if value is None:
-                    raise Fault(f"{path}: a leakage_power group of {start.group(1)} has no value")
-                when = re.search(r'\bwhen\s*:\s*"([^"]*)"', group.group(1))
-                if when:
-                    states[when.group(1)] += float(value.group(1))
-                else:
-                    average = (average or 0.0) + float(value.group(1))
-            attribute = re.search(r"\bcell_leakage_power\s*:\s*([-+\d.eE]+)", body)
-            if attribute and average is None:
-                average = float(attribute.group(1))
-            if not states and average is None:
-                continue
-            least = min(states.values()) if states else average
-            greatest = max(states.values()) if states else average
-            if average is None:
-                average = sum(states.values()) / len(states)
-            cells[start.group(1)] = (least * scale, greatest * scale, average * scale)
-    return cells
-
-
-def read_leakage(path, corner):
-    if not os.path.isfile(path):
-        raise Fault(f"{path} is missing")
-    with open(path) as handle:
-        text = handle.read()
-    match = re.fullmatch(r"misima_sync leakage at (\w+) of \S+: total ([\d.]+) uW, cells ([\d.]+) uW, "
-                         r"SRAM macros ([\d.]+) uW\n", text)
-    if match is None:
-        raise Fault(f"{path}: unparsed report: {text.strip()[:120]!r}")
-    if match.group(1).lower() != corner.lower():
-        raise Fault(f"{path} is at {match.group(1)}, not {corner.upper()}")
-    return float(match.group(2)) * 1e-6
-
-
 class Report:
     def __init__(self):
         self.lines = []
@@ -328,7 +135,9 @@ def main():
         measured = read_leakage(args.leakage, args.corner)
         masters = read_masters(args.netlist)
         report.say(f"reading {len(args.cell_liberty)} cell and macro libraries for their leakage")
-        leakages = cell_leakage(args.cell_liberty)
+        leakages = {}
+        for path in args.cell_liberty:
+            leakages.update(cell_leakage(path))
     except (Fault, OSError, ValueError) as error:
         report.check(False, f"views read completely: {error}")
         write(report, args.report)
@@ -381,9 +190,9 @@ def main():
         unknown = sorted(master for master in masters if master not in leakages)
         for master, count in masters.items():
             if master in leakages:
-                least += count * leakages[master][0]
-                greatest += count * leakages[master][1]
-                average += count * leakages[master][2]
+                least += count * leakages[master].least
+                greatest += count * leakages[master].greatest
+                average += count * leakages[master].average
         report.check(not unknown and least <= value * (1 + 1e-9) and value <= greatest * (1 + 1e-9),
                      f"cell_leakage_power {value * 1e6:.3f} uW lies between {least * 1e6:.3f} and "
                      f"{greatest * 1e6:.3f} uW, the least and greatest state leakage of the netlist's "

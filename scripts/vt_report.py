@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from liberty import Fault, cell_groups, cell_leakage, netlist_leakage, read_masters, read_text
+
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 MASTER = re.compile(r"^([A-Za-z]\w*)_ASAP7_75t_([A-Z]+)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
@@ -14,20 +16,13 @@ POWER = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 GROUP = re.compile(r"^(Total|Macro)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%\s*$")
 
 
-class Fault(Exception):
-    pass
-
-
 def unescape(name):
     return name[1:] if name.startswith("\\") else name
 
 
 def read_netlist(path):
     """Instances as name: (master, {pin: [nets]})."""
-    if not os.path.isfile(path):
-        raise Fault(f"{path} is missing")
-    with open(path) as handle:
-        text = handle.read()
+    text = read_text(path)
     body = text[text.index(");") + 2:] if ");" in text else text
     instances = {}
     for master, name, connections in INSTANCE.findall(body):
@@ -47,17 +42,9 @@ def read_libraries(paths, masters):
     """Area, output pins and clock pins of each master in use."""
     cells = {}
     for path in paths:
-        if not os.path.isfile(path):
-            raise Fault(f"{path} is missing")
-        with open(path) as handle:
-            text = handle.read()
-        starts = [(match.start(), match.group(1))
-                  for match in re.finditer(r'\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', text)]
-        for index, (start, name) in enumerate(starts):
+        for name, chunk in cell_groups(read_text(path)):
             if name not in masters or name in cells:
                 continue
-            end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
-            chunk = text[start:end]
             area = re.search(r"\barea\s*:\s*([0-9.eE+-]+)", chunk)
             if area is None:
                 raise Fault(f"{path}: {name} has no area")
@@ -183,7 +170,8 @@ def main():
     parser.add_argument("--power", required=True, help="its instance power at TT")
     parser.add_argument("--before-netlist", required=True, help="netlist before the leakage recovery")
     parser.add_argument("--before-power", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True, help="typical cell and macro libraries")
+    parser.add_argument("--liberty", nargs="+", required=True,
+                        help="typical libraries of every Vt and of the SRAM macros")
     parser.add_argument("--rvt-min", type=float, default=30.0)
     parser.add_argument("--slvt-max", type=float, default=35.0)
     parser.add_argument("--out", required=True)
@@ -196,10 +184,25 @@ def main():
         masters = {master for master, pins in list(after.values()) + list(before.values())}
         print(f"vt_report: reading {len(args.liberty)} typical libraries for {len(masters)} masters")
         cells = read_libraries(args.liberty, masters)
+        print(f"vt_report: reading the leakage states of the {len(args.liberty)} typical libraries")
+        leakages = {}
+        for path in args.liberty:
+            leakages.update(cell_leakage(path))
         print(f"vt_report: reading {args.power} and {args.before_power}")
         leakage, sums = read_power(args.power, after)
         before_leakage, before_sums = read_power(args.before_power, before)
-    except (Fault, OSError) as error:
+
+        # Sum each netlist's leakage as the Liberty views do, and the least that its cells' states allow
+        states = []
+        for path, netlist in ((args.before_netlist, before), (args.netlist, after)):
+            counts = read_masters(path)
+            if Counter(counts) != Counter(master for master, pins in netlist.values()):
+                raise Fault(f"{path}: the two netlist readers count different instances")
+            logic, memories = netlist_leakage(counts, leakages, "tt")
+            least = sum(count * leakages[master].least for master, count in counts.items()
+                        if not leakages[master].memory)
+            states.append((logic * 1e6, memories * 1e6, least * 1e6))
+    except (Fault, OSError, ValueError) as error:
         print(f"vt_report: FAIL {error}")
         return 1
 
@@ -211,7 +214,7 @@ def main():
     named = 0
     for name, (master, pins) in after.items():
         vt = flavour(master)
-        entry = (1, cells[master]["area"], leakage[name])
+        entry = (1, cells[master]["area"], leakages[master].average * 1e6)
         unit = units[name] or "top level"
         if vt is None:
             for index, value in enumerate(entry):
@@ -227,11 +230,26 @@ def main():
         return 1
     unknown = sorted(vt for vt in by_vt if vt not in FLAVOURS.values())
 
+    # Sum the timer's leakage of the cells over the instances
+    timer = []
+    for netlist, power in ((before, before_leakage), (after, leakage)):
+        timer.append(sum(power[name] for name, (master, pins) in netlist.items() if flavour(master)))
+
+    # Headline
+    change = states[1][0] - states[0][0]
+    below = all(figure < state[2] for figure, state in zip(timer, states))
     lines = ["Vt report of misima_sync", ""]
+    lines += [f"Cells' leakage     {states[0][0]:.3f} uW before the recovery, {states[1][0]:.3f} uW after "
+              f"({change:+.3f} uW, {100 * change / states[0][0]:+.1f}%), at TT from the Liberty states' average",
+              f"Timer's figure     {timer[0]:.3f} uW before, {timer[1]:.3f} uW after, "
+              f"{'below' if below else 'not below'} the least that the cells' Liberty states allow "
+              f"({states[0][2]:.3f} and {states[1][2]:.3f} uW)", ""]
     lines += [f"Netlist            {os.path.basename(args.netlist)}, {total[0]} standard cells and "
               f"{sum(entry[0] for entry in macros.values())} SRAM macros",
               f"Before recovery    {os.path.basename(args.before_netlist)}",
-              "Leakage            typical corner (0.70 V, 25 C), from the timer's state-dependent tables under the "
+              "Leakage            typical corner (0.70 V, 25 C), each cell at the average of its Liberty leakage "
+              "states, as in the Liberty views",
+              "Timer              each instance's power from the timer's state-dependent tables under the "
               "functional constraints",
               f"Specification      RVT at least {args.rvt_min:.0f}% and SLVT at most {args.slvt_max:.0f}% of the "
               "standard cells", ""]
@@ -270,27 +288,18 @@ def main():
 
     # Leakage before and after the recovery
     rows = []
-    for label, netlist, power in ((os.path.basename(args.before_netlist), before, before_leakage),
-                                  (os.path.basename(args.netlist), after, leakage)):
-        counts = Counter()
-        logic = memory = 0.0
-        for name, (master, pins) in netlist.items():
-            vt = flavour(master)
-            if vt is None:
-                memory += power[name]
-            else:
-                counts[vt] += 1
-                logic += power[name]
-        rows.append([label, counts["RVT"], counts["LVT"], counts["SLVT"], f"{logic:.3f}", f"{memory:.3f}",
-                     f"{logic + memory:.3f}"])
-    change = float(rows[1][4]) - float(rows[0][4])
+    for label, netlist, (logic, memories, least), figure in (
+            (os.path.basename(args.before_netlist), before, states[0], timer[0]),
+            (os.path.basename(args.netlist), after, states[1], timer[1])):
+        counts = Counter(flavour(master) for master, pins in netlist.values())
+        rows.append([label, counts["RVT"], counts["LVT"], counts["SLVT"], f"{logic:.3f}", f"{memories:.3f}",
+                     f"{logic + memories:.3f}", f"{least:.3f}", f"{figure:.3f}"])
     lines += ["Leakage at TT before and after the recovery"]
-    lines += table(rows, ["netlist", "RVT", "LVT", "SLVT", "cells uW", "macros uW", "total uW"])
-    lines.append(f"The recovery changes the cells' leakage by {change:+.3f} uW "
-                 f"({100 * change / float(rows[0][4]):+.1f}%).")
+    lines += table(rows, ["netlist", "RVT", "LVT", "SLVT", "cells uW", "macros uW", "total uW", "least state uW",
+                          "timer uW"])
     own = [before_sums["Total"] - before_sums["Macro"], sums["Total"] - sums["Macro"]]
-    lines.append(f"The cells' figures add up the instances. The timer's own total less the macros is {own[0]:.3f} uW "
-                 f"before and {own[1]:.3f} uW after ({own[1] - float(rows[1][4]):+.3f} uW against the sum).")
+    lines.append(f"The timer's figure adds up its instances. Its own total less the macros is {own[0]:.3f} uW "
+                 f"before and {own[1]:.3f} uW after ({own[1] - timer[1]:+.3f} uW against the sum).")
 
     # Cells that the timer gives no leakage
     silent = [name for name, (master, pins) in after.items() if flavour(master) and leakage[name] == 0.0]
@@ -299,7 +308,7 @@ def main():
                                                for pin, nets in after[name][1].items() for net in nets
                                                if drivers.get(net) not in (None, name)))
         lines.append(f"The timer reports no power at all for {len(silent)} cells, {fed} of them fed by SRAM read "
-                     "data, so their leakage is missing from the figures above.")
+                     "data, so its figure misses their leakage.")
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
