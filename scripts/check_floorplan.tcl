@@ -391,8 +391,46 @@ if {[llength $lengths] == $scan_chains} {
     check {$spread <= 1} "chain lengths differ by at most one ($lengths)"
 }
 set spares_on_chains [llength [lsearch -all -glob [dict keys $visited] spare_*]]
-check {[dict size $visited] == $flops && $spares_on_chains == 0} \
-    "every one of $flops scan flops is in a chain ([dict size $visited]), and none of $spare_flops spare flops ($spares_on_chains)"
+if {![info exists ::env(TAKEN_SPARES)] || $::env(TAKEN_SPARES) eq ""} {
+    check {[dict size $visited] == $flops && $spares_on_chains == 0} \
+        "every one of $flops scan flops is in a chain ([dict size $visited]), and none of $spare_flops spare flops ($spares_on_chains)"
+} else {
+    # Read the taken spares, a file of one name a line or names separated by commas
+    set taken_list $::env(TAKEN_SPARES)
+    if {[file isfile $taken_list]} {
+        set handle [open $taken_list]
+        set taken_list [regsub -all -line {#.*$} [read $handle] {}]
+        close $handle
+    }
+    set taken_flops {}
+    foreach name [split [string map {, " "} $taken_list]] {
+        if {$name eq ""} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {![string match spare_* $name] || $inst eq "NULL"} {
+            fail "taken cell $name is not a spare of the design"
+        } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend taken_flops $name
+        }
+    }
+
+    # Count the flops on the chains by kind
+    set scan_on_chains [expr {[dict size $visited] - $spares_on_chains}]
+    set taken_on_chains 0
+    foreach name $taken_flops {
+        if {[dict exists $visited $name]} {
+            incr taken_on_chains
+            pass "taken spare flop $name is in chain [dict get $visited $name]"
+        }
+    }
+    set untaken_on_chains [expr {$spares_on_chains - $taken_on_chains}]
+    set untaken_flops [expr {$spare_flops - [llength $taken_flops]}]
+    check {$scan_on_chains == $flops && $untaken_on_chains == 0} \
+        "every one of $flops scan flops is in a chain ($scan_on_chains), and none of $untaken_flops untaken spare flops ($untaken_on_chains)"
+    check {$taken_on_chains == [llength $taken_flops]} \
+        "every one of [llength $taken_flops] taken spare flops is in a chain ($taken_on_chains)"
+}
 
 if {$failures > 0} {
     puts "floorplan check: $failures failed"

@@ -1,6 +1,7 @@
 # Spare cells against the floorplan's plan
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -91,6 +92,19 @@ def read_def(path, masters):
     return outline, cells, nets
 
 
+def read_taken(value):
+    if os.path.isfile(value):
+        with open(value) as handle:
+            words = [line.split("#")[0].strip() for line in handle]
+    else:
+        words = value.split(",")
+    return [word.strip() for word in words if word.strip()]
+
+
+def spare_type(master):
+    return re.sub(r"x\d+(p\d+)?$", "", master.split("_ASAP7_")[0]).lower()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final design")
@@ -106,6 +120,8 @@ def main():
     parser.add_argument("--start-def", help="design in which the spares were placed, to compare with")
     parser.add_argument("--netlist", help="final netlist, which must hold every spare")
     parser.add_argument("--gds", help="final GDS, which must hold every spare in its place")
+    parser.add_argument("--taken", help="spares that an engineering change takes, as NAME,NAME or a file of "
+                        "one name a line; their inputs may leave the ties and their outputs may drive logic")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -130,6 +146,7 @@ def main():
         origin = [float(value) for value in args.origin.split(",")]
         low, high = [float(value) for value in args.share.split(",")]
         keep_width, keep_height = [float(value) for value in args.keepout.split(",")]
+        taken = read_taken(args.taken) if args.taken is not None else []
     except (Fault, OSError, ValueError) as error:
         print(f"spares: FAIL cannot read the inputs: {error}")
         return 1
@@ -157,6 +174,28 @@ def main():
           + ", ".join(f"{count} {cell}" for cell, count in plan.items()), wrong)
     loose = [name for name, cell in spares.items() if cell["status"] != "FIXED"]
     check(not loose, "every spare is FIXED", loose)
+
+    # Hold the taken spares to their cluster's cells
+    if args.taken is not None:
+        strange = []
+        for name in taken:
+            cell = spares.get(name)
+            match = SPARE.match(name)
+            if cell is None and name in cells:
+                strange.append(f"{name} is a {cells[name]['master']} of the logic, not a spare")
+            elif cell is None:
+                strange.append(f"{name} is not in the design")
+            elif not match:
+                strange.append(f"{name} is not named as a spare")
+            elif cell["master"].startswith("TIE"):
+                strange.append(f"{name} is a tie cell, whose net must stay whole")
+            elif match.group(3) != spare_type(cell["master"]):
+                strange.append(f"{name} is a {cell['master']}")
+            elif cell["status"] != "FIXED":
+                strange.append(f"{name} is {cell['status']}")
+        strange += [f"{name} is listed twice" for name, count in Counter(taken).items() if count > 1]
+        check(taken and not strange, f"the {len(set(taken))} taken cells are FIXED spare gates and flops of their "
+              "named types", strange)
 
     # Place the clusters on the grid
     dense_squares = []
@@ -249,6 +288,7 @@ def main():
                 drivers[net] = (inst, pin)
             readers[(inst, pin)].append(net)
     wiring = []
+    taken_wiring = defaultdict(list)
     for name, cell in sorted(spares.items()):
         cluster = name[:len("spare_x00y00")]
         master = masters[cell["master"]]
@@ -256,8 +296,12 @@ def main():
             if info["use"] in ("POWER", "GROUND"):
                 continue
             on = readers.get((name, pin), [])
+            if name in taken:
+                taken_wiring[name].append(f"{pin} {'/'.join(on) or 'open'}")
             if info["direction"] == "OUTPUT":
                 net_pins = [other for net in on for other in nets[net] if other != (name, pin)]
+                if name in taken:
+                    continue
                 if cell["master"].startswith("TIE"):
                     strays = [f"{inst}/{other}" for inst, other in net_pins if not inst.startswith(cluster + "_")]
                     if strays:
@@ -274,10 +318,29 @@ def main():
                 if driver is None or cells[driver[0]]["master"].startswith("TIE") or driver[0].startswith("spare_"):
                     if not (driver is None and ("PIN", "clk") in nets[on[0]]):
                         wiring.append(f"{name}/{pin} is on {on[0]}, not the clock tree")
+            elif name in taken:
+                continue
             elif driver is None or not driver[0].startswith(cluster + "_tie"):
                 wiring.append(f"{name}/{pin} is on {on[0]}, not a tie cell of its cluster")
-    check(not wiring, "every spare input is on a tie cell of its cluster, each flop's clock on the tree, "
-          "and no output drives anything", wiring)
+    if args.taken is None:
+        check(not wiring, "every spare input is on a tie cell of its cluster, each flop's clock on the tree, "
+              "and no output drives anything", wiring)
+    else:
+        check(not wiring, f"every spare input is on a tie cell of its cluster except on the {len(taken_wiring)} "
+              "taken spares, each flop's clock on the tree, and no output of an untaken spare drives anything",
+              wiring)
+        lines.append("")
+        for name in taken:
+            if name in spares:
+                cell = spares[name]
+                lines.append(f"taken {name} {cell['master']} {cell['status']} ({cell['x']}, {cell['y']}) "
+                             f"{cell['orient']}: " + ", ".join(taken_wiring[name]))
+            else:
+                lines.append(f"taken {name}, not a spare")
+        lines.append("")
+        for name in taken:
+            if name in spares:
+                print(f"spares: taken {name}: {', '.join(taken_wiring[name])}")
 
     # Compare with the design in which they were placed
     if args.start_def:

@@ -1,6 +1,7 @@
 # Scan chains of a flat netlist
 
 import argparse
+import os
 import re
 import sys
 
@@ -36,12 +37,23 @@ def read_netlist(path):
     return cells, aliases
 
 
+def read_taken(value):
+    if os.path.isfile(value):
+        with open(value) as handle:
+            words = [line.split("#")[0].strip() for line in handle]
+    else:
+        words = value.split(",")
+    return [word.strip() for word in words if word.strip()]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--include", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--taken", help="spares that an engineering change takes, as NAME,NAME or a file of one "
+                        "name a line; the flops among them must be on a chain")
     args = parser.parse_args()
 
     print(f"scan: reading {args.netlist}")
@@ -65,6 +77,18 @@ def main():
     spares = {name for name in flops if name.startswith("spare_")}
     print(f"scan: {len(cells)} cells, {len(flops) - len(spares)} scan flops and {len(spares)} spare flops")
 
+    # Sort the taken spares into flops, which join a chain, and gates
+    taken = set()
+    faults = 0
+    if args.taken is not None:
+        names = read_taken(args.taken)
+        strange = [name for name in names if not name.startswith("spare_") or name not in cells]
+        for name in strange:
+            print(f"scan: taken cell {name} is {'not a spare' if name in cells else 'not in the netlist'}")
+        faults += len(strange) + (not names)
+        taken = spares & set(names)
+        print(f"scan: {len(names)} taken spares, {len(taken)} of them flops: {', '.join(sorted(taken))}")
+
     # Find where a net leads through buffers and inverters: scan inputs and scan outputs
     def reach(net, inverted, depth=0):
         found = []
@@ -85,12 +109,13 @@ def main():
     inverts = []
     outputs = []
     on_chains = set()
-    faults = 0
+    places = {}
     for chain in range(args.chains):
         net = root(f"scan_in[{chain}]")
         inverted = False
         length = 0
         inverters = 0
+        previous = f"scan_in[{chain}]"
         while True:
             ahead = reach(net, inverted)
             if len(ahead) != 1:
@@ -106,6 +131,9 @@ def main():
                 break
             on_chains.add(target)
             length += 1
+            if target in taken:
+                places[target] = (chain, length, previous)
+            previous = target
             inverted = not inverted
             net = root(cells[target][1]["QN"])
         lengths.append(length)
@@ -119,10 +147,18 @@ def main():
     if missing:
         print(f"scan: {len(missing)} scan flops on no chain, first {missing[0]}")
         faults += 1
-    chained_spares = sorted(spares & on_chains)
+    chained_spares = sorted((spares - taken) & on_chains)
     if chained_spares:
-        print(f"scan: {len(chained_spares)} spare flops on a chain, first {chained_spares[0]}")
+        kind = "spare flops" if args.taken is None else "untaken spare flops"
+        print(f"scan: {len(chained_spares)} {kind} on a chain, first {chained_spares[0]}")
         faults += 1
+    for name in sorted(taken):
+        if name in places:
+            chain, position, previous = places[name]
+            print(f"scan: taken {name} is flop {position} of chain {chain}, after {previous}")
+        else:
+            print(f"scan: taken {name} is on no chain")
+            faults += 1
     if faults:
         return 1
 
@@ -136,6 +172,9 @@ def main():
         for chain in range(args.chains):
             handle.write(f"{chain:5d}  {lengths[chain]:5d}  scan_out[{outputs[chain]}]  "
                          f"{'inverting' if inverts[chain] else 'upright'}\n")
+        for name in sorted(taken):
+            chain, position, previous = places[name]
+            handle.write(f"taken {name}: flop {position} of chain {chain}, after {previous}\n")
     print(f"scan: {sum(lengths)} flops on {args.chains} chains, lengths {min(lengths)} to {max(lengths)}")
     return 0
 
