@@ -6,13 +6,15 @@ PYTHON ?= python3
 SIM_THREADS ?= 4
 SIM := build/sim
 TESTS := workload rate80 random directed stall restart report reset stream
+RTL_FILES := rtl/files.f
 BENCH_FILES := tb/misima_sync_tb.sv tb/core_monitor.sv
 SIM_FLAGS :=
 
 include tools/sim.mk
 
 .PHONY: test tools-check ci vectors vectors-check model-test sim-list sim-build sim sim-run sim-fourstate \
-	bench-faults function flow-ci early layout views drc-windows layout-picture signoff clean
+	bench-faults function flow-ci early layout views drc-windows layout-picture signoff clean \
+	eco1-source eco1-function eco1-sim eco1-fourstate eco1-layout eco1-views eco1-drc-windows
 
 test: ci
 
@@ -34,7 +36,7 @@ model-test:
 # Testbench in the project's own simulators
 sim-list:
 	@mkdir -p $(SIM)
-	grep -v -E '^\s*(#|$$)' rtl/files.f > $(SIM)/files.f
+	grep -v -E '^\s*(#|$$)' $(RTL_FILES) > $(SIM)/files.f
 	ls tb/macros/*.sv >> $(SIM)/files.f
 	echo $(ICG_MODEL) >> $(SIM)/files.f
 	echo +define+CORE_MONITOR >> $(SIM)/files.f
@@ -82,7 +84,7 @@ flow-ci:
 early:
 	$(MAKE) -C flow signoff-early
 
-ci: tools-check model-test vectors-check function flow-ci early
+ci: tools-check model-test vectors-check function flow-ci early eco1-function
 
 # Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
 layout:
@@ -98,11 +100,38 @@ drc-windows: layout
 layout-picture: layout
 	$(MAKE) -C flow -f views.mk layout_picture
 
+# Engineering change 1 on release 1.1: the patched copy of the source, its bench, and the change on the layout
+ECO1 := $(MAKE) -C flow -f eco1.mk
+ECO1_SIM := RTL_FILES=build/eco1/src/files.f SIM=build/eco1/sim SIM_FLAGS=+vectors=build/eco1/src/tests/vectors \
+	BENCH_FILES="build/eco1/src/tb/misima_sync_tb.sv build/eco1/src/tb/core_monitor.sv"
+
+eco1-source:
+	$(ECO1) eco1_source
+
+eco1-function: eco1-source
+	signoff run signoff/misima_sync_eco1.toml --only lock,design,bench
+
+eco1-sim: eco1-source
+	$(MAKE) sim $(ECO1_SIM)
+
+eco1-fourstate: eco1-source
+	$(MAKE) sim-fourstate $(ECO1_SIM)
+
+eco1-layout: layout eco1-source
+	$(ECO1) eco1 eco1_synth eco1_masks
+
+eco1-views: views eco1-layout
+	$(ECO1) -j 3 eco1_views
+
+eco1-drc-windows: eco1-layout
+	$(ECO1) check_drc_windows
+
 # Pass SIGNOFF_FLAGS=--record to record the run
 SIGNOFF_FLAGS ?=
 
-signoff: layout views drc-windows sim-fourstate
+signoff: layout views drc-windows sim-fourstate eco1-layout eco1-views eco1-drc-windows eco1-fourstate
 	signoff run signoff/misima_sync.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/misima_sync_eco1.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/sim

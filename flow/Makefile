@@ -17,7 +17,7 @@ SHELL := /bin/bash
 include $(ROOT)/tools/tools.mk
 
 # Source and constraints
-RTL_LIST := $(ROOT)/rtl/files.f
+RTL_LIST ?= $(ROOT)/rtl/files.f
 RTL := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/rtl/*.svh $(ROOT)/rtl/*/*.sv) $(RTL_LIST)
 SDC_FUNC := $(ROOT)/constraints/func.sdc
 SDC_SHIFT := $(ROOT)/constraints/shift.sdc
@@ -41,7 +41,7 @@ export ROOT FLOW BUILD THREADS LANES PLATFORM_DIR RTL_LIST SDC_FUNC SDC_SHIFT
 export LIBS_SS LIBS_FF LIBS_MACRO LEFS DONT_USE
 
 .PHONY: all libs lint synth lanes8 floorplan pdn scan global stitch spares detail report picture check \
-	equivalence early signoff-early check-fault check-spares check-spares-fault ci clean
+	equivalence early signoff-early check-fault check-chain-fault check-spares check-spares-fault ci clean
 
 all: report picture check
 
@@ -173,6 +173,15 @@ check-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl
 		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl) > $(BUILD)/fault/check.log 2>&1
 	grep '^FAIL u_scratchpad.u_bank0_low.u_macro (low half) is MY' $(BUILD)/fault/check.log
 
+# The floorplan check must fail on a copy of the placed DEF with a spare flop stitched into a scan chain
+check-chain-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl $(ROOT)/tests/faults/spare_flop_chained.py
+	@mkdir -p $(BUILD)/fault
+	$(PYTHON) $(ROOT)/tests/faults/spare_flop_chained.py --def $(BUILD)/7_detail.def --out $(BUILD)/fault/spare_chained.def
+	! START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/fault/spare_chained.def \
+		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl) > $(BUILD)/fault/chain.log 2>&1
+	grep '^FAIL every one of [0-9]* scan flops is in a chain ([0-9]*), and none of [0-9]* spare flops (1)' \
+		$(BUILD)/fault/chain.log
+
 # Floorplan check of the DEF files as they stand. The inputs are order-only, so that a copy of the build with other
 # file dates is checked as it is and never remade.
 .PHONY: recheck-floorplan
@@ -182,7 +191,7 @@ recheck-floorplan: | $(BUILD)/4_scan.def $(BUILD)/7_detail.def
 	START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/7_detail.def $(call openroad,$(ROOT)/scripts/check_floorplan.tcl)
 
 # What continuous integration runs
-ci: report equivalence check check-fault check-spares check-spares-fault
+ci: report equivalence check check-fault check-chain-fault check-spares check-spares-fault
 
 clean:
 	rm -rf $(BUILD)

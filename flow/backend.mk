@@ -18,7 +18,7 @@ LIBS_TT := $(foreach vt,$(VTS_TT),$(foreach group,AO_$(vt)_TT_nldm_211120 INVBUF
 
 export LIBS_TT CLOCK_SKEW_PS
 
-FINAL := 13_vt
+FINAL ?= 13_vt
 BACKEND_COMMON := $(COMMON) $(LIBS_FF) $(SDC_FUNC)
 
 .PHONY: backend cts hold route_global route_detail eco vt_recovery final gds routed_picture power_sources \
@@ -107,8 +107,12 @@ leakage: $(BUILD)/$(FINAL).odb $(SCRIPTS)/leakage.tcl $(LIBS_TT) $(LIBS_MACRO)
 
 # Spares of the final design against the plan, and unchanged since they were placed, in the netlist and the GDS
 SPARE_LEFS := $(LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# An engineering change names the spares that it takes, and the placed spares that it starts from
+SPARES_TAKEN ?=
+SPARES_START ?= $(BUILD)/6_spares.def
+taken_option = $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 check_final_spares = $(PYTHON) $(SCRIPTS)/check_spares.py --lef $(SPARE_LEFS) $(SPARE_PLAN) --def $(BUILD)/final.def \
-	--start-def $(BUILD)/6_spares.def --netlist $(BUILD)/$(FINAL).v --gds $(BUILD)/misima_sync.gds --report $(1)
+	--start-def $(SPARES_START) --netlist $(BUILD)/$(FINAL).v --gds $(BUILD)/misima_sync.gds $(taken_option) --report $(1)
 
 spares: $(BUILD)/final.def $(BUILD)/misima_sync.gds $(SCRIPTS)/check_spares.py
 	$(call check_final_spares,$(REPORTS)/spares_final.txt)
@@ -125,7 +129,7 @@ $(SIM)/cells.v: $(CELL_MODELS)
 # Scan shift through every chain of the final netlist
 scan_shift: $(BUILD)/$(FINAL).odb $(SIM)/cells.v $(SCRIPTS)/scan_chains.py $(SCRIPTS)/scan_shift_tb.sv
 	@mkdir -p $(SIM)/scan
-	$(PYTHON) $(SCRIPTS)/scan_chains.py --netlist $(BUILD)/$(FINAL).v --include $(SIM)/scan/chains.svh \
+	$(PYTHON) $(SCRIPTS)/scan_chains.py --netlist $(BUILD)/$(FINAL).v $(taken_option) --include $(SIM)/scan/chains.svh \
 		--report $(REPORTS)/scan_chains.txt
 	printf '%s\n' +incdir+$(SIM)/scan $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v \
 		$(SCRIPTS)/scan_shift_tb.sv > $(SIM)/scan/files.f
@@ -174,14 +178,14 @@ recheck-leakage: | $(LIBS_TT) $(LIBS_MACRO)
 recheck-scan-shift: | $(SIM)/cells.v
 	@$(call present,$(BUILD)/$(FINAL).v)
 	@mkdir -p $(RECHECK)/scan
-	$(PYTHON) $(SCRIPTS)/scan_chains.py --netlist $(BUILD)/$(FINAL).v --include $(RECHECK)/scan/chains.svh \
+	$(PYTHON) $(SCRIPTS)/scan_chains.py --netlist $(BUILD)/$(FINAL).v $(taken_option) --include $(RECHECK)/scan/chains.svh \
 		--report $(RECHECK)/scan_chains.txt
 	printf '%s\n' +incdir+$(RECHECK)/scan $(SIM)/cells.v $(MACRO_MODELS) $(BUILD)/$(FINAL).v \
 		$(SCRIPTS)/scan_shift_tb.sv > $(RECHECK)/scan/files.f
 	cd $(RECHECK)/scan && $(call simulate,files.f,scan_shift_tb,$(RECHECK)/scan_shift.log)
 
 recheck-spares:
-	@$(call present,$(BUILD)/final.def $(BUILD)/$(FINAL).v $(BUILD)/6_spares.def $(BUILD)/misima_sync.gds)
+	@$(call present,$(BUILD)/final.def $(BUILD)/$(FINAL).v $(SPARES_START) $(BUILD)/misima_sync.gds)
 	@mkdir -p $(RECHECK)
 	$(call check_final_spares,$(RECHECK)/spares_final.txt)
 

@@ -136,21 +136,34 @@ set merged [odb::dbNet_create $block eco1_trigger_next]
 [$chain_next findITerm SI] disconnect
 [$chain_next findITerm SI] connect $held_output
 
-# Take the wires off every net whose pins changed
+# Take the wires off every net that lost a pin, since they still reach it, and route those on the lower layers. A
+# net that only gains pins keeps its wires and gets a branch, which the router may lay on any layer, since a layer
+# range on such a net has its upper wires routed anew.
+set layers M2-M4
 set changed {}
+set unrouted {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        lappend changed $name
+    set pins [net_pins $net]
+    set before [expr {[dict exists $pins_before $name] ? [dict get $pins_before $name] : {}}]
+    if {$before eq $pins} {
+        continue
+    }
+    lappend changed $name
+    set lost [lmap pin $before {expr {$pin in $pins ? [continue] : $pin}}]
+    if {[llength $lost] || $before eq {}} {
+        lappend unrouted $name
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
 }
+set_net_routing -layers $layers [get_nets [lmap name $unrouted {string map {[ \\[ ] \\]} $name}]]
 puts "eco: [llength $changed] nets rewired: [lsort $changed]"
+puts "eco: [llength $unrouted] of them routed anew: [lsort $unrouted]"
 
 # Hold every other net and every cell as it is
 foreach inst [$block getInsts] {

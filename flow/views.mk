@@ -11,7 +11,7 @@ VIEW_WORK := $(BUILD)/views
 VIEW_SDC := $(VIEW_WORK)/misima_sync_views.sdc
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
-VT_BEFORE := 12_eco
+VT_BEFORE ?= 12_eco
 STA ?= sta
 GIT ?= git
 export VIEWS VIEW_WORK VIEW_SDC
@@ -86,10 +86,13 @@ $(VIEWS)/misima_sync.lef $(VIEWS)/misima_sync.v &: $(BUILD)/final.odb $(FLOW)/vi
 		--keepout $(VIEW_WORK)/keepout.txt --symmetry $(VIEW_SYMMETRY) --out $(VIEWS)/misima_sync.lef
 	rm -f $(VIEW_WORK)/drawn.lef
 
-# Spare clusters as the spare stage placed them
-$(VIEWS)/misima_sync_spares.txt: $(BUILD)/6_spares.odb
+# Spare clusters as the spare stage placed them, or as an engineering change left them
+SPARES_LIST ?= $(REPORTS)/spares.txt
+SPARES_LIST_FROM ?= $(BUILD)/6_spares.odb
+
+$(VIEWS)/misima_sync_spares.txt: $(SPARES_LIST_FROM)
 	@mkdir -p $(VIEWS)
-	cp $(REPORTS)/spares.txt $@
+	cp $(SPARES_LIST) $@
 
 $(VIEWS)/misima_sync.gds: $(BUILD)/misima_sync.gds
 	@mkdir -p $(VIEWS)
