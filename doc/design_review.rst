@@ -198,3 +198,90 @@ Findings of the project's own
        monitor). The sweep of the sample period around the measured loop stays.
      - ``stall`` in ``make sim`` and ``make sim-fourstate``, which fails on any other wait and on any of the six
        cover counts of 1, 2 and 50 cycles left at 0. The sign-off runs see the ports alone and skip these checks.
+
+Findings of the review of engineering change 1
+==============================================
+
+The plan of engineering change 1 (specification, Engineering change 1) was reviewed once by a reviewer who had
+no part in it and read only the specification and the interface page. The reviewer derived the next states from
+the plan's gate table and found them equal to the Report stream rule in every case of its table. The findings
+and what became of them follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - If R were not one net but the NOR3's inputs were the inverted ``rst_n`` and the internal reset apart, a
+       ``NOR2x1`` fed from the internal reset alone would let the second cycle through when ``rst_n`` is first
+       sampled low in it.
+     - serious
+     - Checked on release 1.1's netlist: the NOR3's inputs are the trig op's inverted register output, one net
+       that is the NAND2 of the internal reset's inverted output and the ``rst_n`` input buffer (R itself, behind
+       one buffer), and the EX qualifier. The stage finds R as the NOR3 input whose driver reads the ``rst_n``
+       buffer and stops if it finds none or several. The plan now names the three inputs.
+     - the stage's query; ``equiv`` and ``rtl`` against the patched source; the reset cases of the testbench
+   * - E2
+     - A hold or repair buffer on N or on the scan link behind the trigger register would be cut out of its path.
+     - moderate
+     - Checked on release 1.1's netlist: N runs from the NOR3 straight to the trigger register's D, and the
+       register's output straight to the next flop's SI and the port inverter.
+     - the stage stops unless the trigger register's output has exactly one scan input on it
+   * - E3
+     - The count of ten rerouted nets is right only if the spares' outputs had no nets in release 1.1.
+     - no finding
+     - They had none. Sign-off's frozen check counts the rerouted nets, and the stage prints their names.
+     - ``frozen`` and the ``nets_rerouted`` goal
+   * - E4
+     - The spare check fails on the change, whose taken spares leave the ties, and the dense square around
+       ``spare_x11y01`` has no free ``NOR2x1`` or flop left.
+     - moderate
+     - The spare check takes the list of taken spares, checks them as taken and every other spare as before,
+       and the hand-off spare list marks them. The reach check still counts the taken spares, so its figure is
+       that of release 1.1's plan (listed in the README).
+     - ``scripts/check_spares.py --taken``, with faults
+   * - E5
+     - The held register keeps the spare's name, not the RTL's ``trigger_held``, so the register match may need
+       a map.
+     - moderate
+     - None needed: sign-off's equivalence check matched 5,642 registers, the held one included, by their next
+       states.
+     - ``equiv`` of the change's sign-off
+   * - E6
+     - Chain 1 becomes 706 flops and upright, and the specification still says that spare flops are outside the
+       chains.
+     - moderate
+     - The scan shift test takes each chain's length and polarity from the netlist, and the specification says
+       which spare flop is on a chain in release 1.2.
+     - ``scripts/scan_chains.py --taken`` and the shift simulation; the floorplan check with the taken list
+   * - E7
+     - Hold on the two new shift links, and the slew of the scan enable net with one load more.
+     - minor
+     - None in the plan; both are timed.
+     - ``slack`` in mode ``shift`` at FF, and ``electrical``, of the change's sign-off
+   * - E8
+     - The path from ``rst_n`` gains three gates (``nor2_0``, ``nor2_1`` and the inverter), not two.
+     - minor
+     - The plan counts them; the path is timed.
+     - ``slack`` at SS
+   * - E9
+     - The trigger register's output net is routed again, so the output timing is only close to release 1.1's.
+     - minor
+     - The plan says so.
+     - ``slack`` and the port budget of ``rpt_trigger``
+   * - E10
+     - Distances and counts in the plan's wording (the cluster is 8.0 and 8.6 um away along the routing
+       directions; two of the cluster's other ten cells are the ties themselves).
+     - minor
+     - The wording is corrected.
+     - none needed
+   * - E11
+     - Power-up before the first reset, or junk left by scan shifting, can give one stray trigger cycle.
+     - no finding
+     - As in release 1.1, the block must be reset after test, and the first reset edge clears both registers.
+     - the testbench's reset checks

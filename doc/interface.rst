@@ -62,7 +62,7 @@ Ports
      - out
      - 1
      - east, M4
-     - one-cycle start-of-packet trigger
+     - start-of-packet trigger, two cycles for each ``trig`` (one cycle in release 1.1)
    * - ``rpt_ready``
      - in
      - 1
@@ -200,7 +200,15 @@ Every place where two requests meet on one resource has the outcome below, or th
    * - Report push and word transfer at one edge
      - both take effect; a push into an empty path reaches ``rpt_data`` one cycle later
    * - ``trig`` while ``rpt_ready`` is low or the report path is full
-     - the trigger pulses regardless
+     - the trigger is high for its two cycles regardless
+   * - ``trig`` bundles one or two cycles apart
+     - the two pulses join into one of three or four cycles
+   * - ``trig`` in a bundle frozen in EX
+     - the two cycles start one edge after the bundle leaves EX
+   * - Reset during either cycle of a trigger
+     - ``rpt_trigger`` is low from the first edge that samples ``rst_n`` low, and the pulse does not resume
+   * - Program packet while the trigger is high
+     - the trigger keeps its two cycles; a ``trig`` that the packet flushes gives none
    * - Parameter write and ``par`` of that parameter in one cycle
      - ``par`` reads the old value
    * - Parameter write and ``par`` of another parameter

@@ -530,7 +530,37 @@ Report stream
 acts on the register's load enable and on the pop of the queue without a register in between, so a receiver that
 holds ``rpt_ready`` high takes one word a cycle and every word exactly once.
 
-``trig`` pulses ``rpt_trigger`` for one cycle, one cycle after the bundle leaves EX, whatever ``rpt_ready`` does.
+``trig`` raises ``rpt_trigger`` for two cycles, whatever ``rpt_ready`` does. If the bundle leaves EX at edge k,
+``rpt_trigger`` is high from edge k to edge k + 2, so a receiver that samples it at every other edge of ``clk`` sees
+every trigger. ``rpt_trigger`` comes straight from a register. Release 1.1 raised it for the first of these cycles
+only, and release 1.2 adds the second by a metal-only change (Engineering change 1).
+
+Put another way, ``rpt_trigger`` is high in the cycle after edge n if a ``trig`` bundle left EX at edge n or n - 1,
+and neither that edge nor any later one up to n found ``rst_n`` low or the internal reset high. The table gives the
+outcome where requests meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - ``rpt_trigger``
+   * - ``trig`` bundles that leave EX at edges k and k + 1
+     - high from edge k to edge k + 3, three cycles
+   * - ``trig`` bundles that leave EX at edges k and k + 2
+     - high from edge k to edge k + 4, four cycles
+   * - ``trig`` in a bundle frozen in EX
+     - nothing while it is frozen, then two cycles from the edge at which it leaves EX
+   * - Reset that starts in the first or the second cycle of the pulse
+     - low from the first edge that samples ``rst_n`` low, and no later cycle of that pulse follows
+   * - ``trig`` in the first bundle after the reset ends
+     - two cycles, as at any other time
+   * - Program packet that stops the core while the pulse is out
+     - the pulse keeps both its cycles
+   * - ``trig`` in EX that a program packet flushes
+     - no pulse
+   * - ``trig`` while ``rpt_ready`` is low or the report path is full
+     - two cycles regardless
 
 Reset
 =====
@@ -549,7 +579,7 @@ Clocking and test
 vector register entry, each slot's operand registers, each multiplier stage, each scalar register and the queue
 entries. Each gate's test enable is ``scan_en``, so every register shifts in scan mode. Scan uses mux-D scan flops
 in eight chains whose lengths differ by at most one, stitched by placement. The SRAM macros and the spare flops
-are outside the chains.
+are outside the chains, except the spare flop that release 1.2 takes, which is on chain 1 (Engineering change 1).
 
 Floorplan and clocking
 ======================
@@ -779,6 +809,95 @@ one-cycle loop (the operand registers and every cell between them), the clock tr
 ``scan_en``, whose slew the functional timing does not see under its case analysis. The specification's mix
 (RVT at least 30%, SLVT at most 35% of cells) is checked by ``scripts/vt_mix.py``, and leakage at TT by
 ``scripts/leakage.tcl`` before and after the stage.
+
+Engineering change 1
+====================
+
+Release 1.2 holds ``rpt_trigger`` for a second cycle (Report stream) by a change to the metal and via layers of
+release 1.1 alone. The change is a stage of its own on release 1.1's final database (``flow/eco1_trigger.tcl``), and
+its source, testbench, model and vector changes are patches in ``eco/`` that the build applies to a copy, so the
+files of release 1.1 still build its database unchanged.
+
+Logic
+-----
+
+Release 1.1's trigger register (``u_report_out.rpt_trigger``) loads N = T and not R, where T is the ``trigger``
+output of the decode stage and R is the reset condition (``rst_n`` low or the internal reset high). One ``NOR3``
+gate makes N from the trig op register's inverted output, R and the inverted EX qualifier (valid and not frozen).
+R is one net, a ``NAND2`` of the internal reset's inverted output and the ``rst_n`` input buffer behind one
+buffer. The register's inverted output reaches the port through an inverter and the port buffer. The
+change adds a held register H that loads N, and gives the trigger register N or (H and not R). H is an ``SDFHx1``,
+whose only output is inverted (H_n), so the new logic is two ``NOR2x1`` gates and an ``INVx2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Type
+     - Inputs
+     - Output net
+   * - ``spare_x11y01_sdfh_0``
+     - ``SDFHx1``
+     - D from N, SI from the trigger register's output, SE from its scan enable, clock as placed
+     - ``eco1_trigger_held_n`` (H_n)
+   * - ``spare_x11y01_nor2_0``
+     - ``NOR2x1``
+     - R and H_n
+     - ``eco1_trigger_held`` (H and not R)
+   * - ``spare_x11y01_nor2_1``
+     - ``NOR2x1``
+     - N and ``eco1_trigger_held``
+     - ``eco1_trigger_next_n``
+   * - ``spare_x11y01_inv_0``
+     - ``INVx2``
+     - ``eco1_trigger_next_n``
+     - ``eco1_trigger_next``, the trigger register's D
+
+The register, inverter and port buffer after the trigger register are unchanged, so ``rpt_trigger`` still comes
+straight from a register. Its output net is routed again (Rerouted nets), so the output timing is close to
+release 1.1's but not equal. The new gates sit on the paths into the trigger register's D, which had 219 ps of
+setup slack at SS in release 1.1. Two x1 gates cost about 50 ps on the path from N, and three on the path from R.
+
+Cluster
+-------
+
+The cluster ``spare_x11y01``, the middle cluster of its grid square at (114.05, 17.28) um, lies between the decode
+output's ``NOR3`` at (107.7, 18.9) um and the trigger register at (121.6, 16.2) um, 8.0 and 8.6 um away along the
+routing directions. Its flop
+is on the trigger register's clock leaf (``clknet_leaf_55_clk``), so the two registers load with almost no skew
+between them, and the held register's D, which sees the trigger register's path, keeps its 27 ps of hold slack at
+FF. The cluster's ``BUFx4`` and second ``INVx2`` stay free for hold delay, should the routed wires need it.
+
+Ties and reset
+--------------
+
+Eight inputs leave their tie nets: D, SI and SE of the flop, both inputs of each ``NOR2x1`` and the inverter's
+input. They are on ``spare_x11y01_low_0`` (SE, one input of each ``NOR2x1``) and ``spare_x11y01_low_1`` (the
+rest). Both tie nets keep their tie cells and their other inputs. The cluster's other eight gates, its two tie
+cells and every other cluster are unchanged, and every other spare input is still tied.
+
+H has no reset pin. It loads N, which is low at every edge that finds R high, and the first ``NOR2x1`` gates H with
+R again. A reset that starts in either cycle of a pulse therefore clears the trigger register and H at its first
+edge, and the internal reset, one cycle longer, keeps them clear until it ends.
+
+Scan
+----
+
+H joins scan chain 1 directly behind the trigger register: its SI takes the trigger register's output, its SE the
+trigger register's scan enable net, and the next flop of the chain (``u_scalar_regfile.g_register[14].value[9]``)
+takes H_n in place of the trigger register's output. Chain 1 grows from 705 to 706 flops, so the chains hold 706,
+706 and six times 705 flops, within one of each other. Since H inverts, chain 1 turns from inverting to upright.
+
+Rerouted nets
+-------------
+
+A net is routed again when its pins change. That is N (two loads more, the trigger register's D less), R (one load
+more), the trigger register's output (H's SI in place of the next flop's), the scan enable (one load more), the two
+tie nets, and the four new nets, ten in all. A net that lost a pin still reaches it, so its wires are taken off
+and it is routed anew on M2 to M4. R and the scan enable only gain a load, so they keep their wires and get a
+branch. The change's sign-off holds the rerouted nets to ten, and every other net, cell, pin and base layer to
+release 1.1's. The wires taken off N and the trigger register's output reach M5 and M6, so the change needs the
+masks of M2 to M6 and V1 to V5.
 
 Corner cases
 ============
