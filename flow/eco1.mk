@@ -25,7 +25,7 @@ export ECO_REPORTS
 
 .PHONY: eco1 eco1_source eco1_synth eco1_layout eco1_checks eco1_views
 
-eco1: eco1_layout gds routed_picture eco1_checks
+eco1: eco1_layout gds routed_picture eco1_pictures eco1_checks
 
 # Copy of the source, test bench, model and vectors with the change's patches applied
 eco1_source: $(ECO_SOURCE)/design.json
@@ -80,8 +80,7 @@ $(REPORTS)/spares_final.txt: $(BUILD)/final.def $(BUILD)/misima_sync.gds $(SPARE
 
 # Hand-off views of the changed design, with the abstract held to release 1.1's
 eco1_views: views check_views
-	cmp $(VIEWS)/misima_sync.lef $(ROOT)/build/views/misima_sync.lef
-	@echo "eco1: the abstract is release 1.1's"
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) recheck-abstract
 
 # Layers whose shapes differ from release 1.1's GDS, the masks that the change needs
 .PHONY: eco1_masks
@@ -90,3 +89,38 @@ eco1_masks: $(REPORTS)/masks.txt
 $(REPORTS)/masks.txt: $(RELEASE_BUILD)/misima_sync.gds $(BUILD)/misima_sync.gds $(SCRIPTS)/compare_gds_layers.py
 	$(PYTHON) $(SCRIPTS)/compare_gds_layers.py --release $(RELEASE_BUILD)/misima_sync.gds \
 		--changed $(BUILD)/misima_sync.gds --report $@
+
+# The change's checks again on the files as they stand, for a copy of the build with other file dates
+.PHONY: recheck-masks recheck-abstract recheck-floorplan-eco1
+recheck-masks recheck-abstract recheck-floorplan-eco1: override THREADS := 4
+
+recheck-masks:
+	@$(call present,$(RELEASE_BUILD)/misima_sync.gds $(BUILD)/misima_sync.gds)
+	@mkdir -p $(RECHECK)
+	$(PYTHON) $(SCRIPTS)/compare_gds_layers.py --release $(RELEASE_BUILD)/misima_sync.gds \
+		--changed $(BUILD)/misima_sync.gds --report $(RECHECK)/masks.txt
+
+recheck-abstract:
+	@$(call present,$(VIEWS)/misima_sync.lef $(ROOT)/build/views/misima_sync.lef)
+	cmp $(VIEWS)/misima_sync.lef $(ROOT)/build/views/misima_sync.lef \
+		|| { echo "eco1: FAIL the abstract differs from release 1.1's"; exit 1; }
+	@echo "eco1: the abstract is release 1.1's"
+
+recheck-floorplan-eco1:
+	@$(call present,$(RELEASE_BUILD)/4_scan.def $(BUILD)/final.def)
+	START_DEF=$(RELEASE_BUILD)/4_scan.def DEF=$(BUILD)/final.def TAKEN_SPARES=$(SPARES_TAKEN) \
+		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl)
+
+# Pictures of the changed layout, whole and around the change, the taken spares and rewired nets marked
+.PHONY: eco1_pictures
+ECO1_NETS := _05640_ _42540_ net1663 net80 spare_x11y01_low_0 spare_x11y01_low_1 eco1_trigger_held_n \
+	eco1_trigger_held eco1_trigger_next_n eco1_trigger_next
+eco1_pictures: $(BUILD)/misima_sync_eco1.png $(BUILD)/misima_sync_eco1_zoom.png
+
+$(BUILD)/misima_sync_eco1.png $(BUILD)/misima_sync_eco1_zoom.png: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
+	rm -f $(BUILD)/misima_sync_eco1.png $(BUILD)/misima_sync_eco1_zoom.png
+	DEF=$(BUILD)/$(FINAL).def IMAGE=$(BUILD)/misima_sync_eco1.png WIDTH=1200 TAKEN=$(SPARES_TAKEN) \
+		NETS="$(ECO1_NETS)" $(call picture,$(SCRIPTS)/routed_picture.tcl)
+	DEF=$(BUILD)/$(FINAL).def IMAGE=$(BUILD)/misima_sync_eco1_zoom.png WIDTH=1200 TAKEN=$(SPARES_TAKEN) \
+		NETS="$(ECO1_NETS)" AREA="102 10 126 24" $(call picture,$(SCRIPTS)/routed_picture.tcl)
+	test -s $(BUILD)/misima_sync_eco1.png && test -s $(BUILD)/misima_sync_eco1_zoom.png
