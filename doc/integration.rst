@@ -633,6 +633,39 @@ only wires and vias on M2 to M7 change. The power grid on M5 to M9 is left alone
 ``keep = ["base_layers"]`` against the released ``final.def`` confirms that a changed layout is metal-only, and the
 timing, DRC and LVS checks must pass again on the new wires.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with engineering change 1 (specification, Engineering change 1), made on release 1.1's
+base layers by metal and vias alone. At the port the chip sees one change: ``rpt_trigger`` is high for two cycles
+after each ``trig`` bundle leaves EX instead of one, so that a receiver that samples it at every other edge of
+``clk`` sees every trigger. Two ``trig`` bundles one or two cycles apart give one pulse of three or four cycles, and a
+reset ends a pulse at the first edge that samples ``rst_n`` low. Every pin, the outline, the abstract, the power
+grid and the port budgets are release 1.1's, and the abstract is checked equal to release 1.1's byte for byte.
+
+The change needs new masks of the metal and via layers below, and no others. The list comes from a comparison of
+release 1.1's GDS with release 1.2's, layer by layer (``scripts/compare_gds_layers.py``), in which every base layer
+was found unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks that change
+     - Masks that stay
+   * - M2, M3, M4, M5, M6 and V1, V2, V3, V4, V5
+     - every base layer, M1, M7, M8, M9, V0, V6, V7, V8
+
+Four spares of the cluster ``spare_x11y01`` are taken: ``spare_x11y01_sdfh_0`` as the held register,
+``spare_x11y01_nor2_0``, ``spare_x11y01_nor2_1`` and ``spare_x11y01_inv_0``. The other 836 spares (716 gates and
+flops and the 120 tie cells) are unchanged and tied as before, and ``misima_sync_spares.txt`` of release 1.2 marks
+the four as taken. The square around ``spare_x11y01`` has no free ``NOR2x1`` or spare flop left, so the nearest ones
+for a later change there are in the clusters at the four corners of the square, 18.1 um away along the routing
+directions.
+
+The held register is on scan chain 1, right behind the trigger register. The chains are now 706, 706 and six of
+705 flops long (chains 0 and 1 at 706), and chain 1 no longer inverts. The test program must take the new length
+and polarity of chain 1.
+
 Estimates
 =========
 

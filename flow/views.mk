@@ -213,11 +213,8 @@ check_views_fault: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(VIEW_WORK)/flat_ss
 	! $(PYTHON) $(SCRIPTS)/check_lef.py --lef $(FAULTS)/symmetry_missing.lef --def $(BUILD)/final.def \
 		--kit-lef $(VIEW_LEFS) --report $(FAULTS)/symmetry.txt > $(FAULTS)/symmetry.log 2>&1
 	grep '^FAIL symmetry X Y .*(none given)' $(FAULTS)/symmetry.txt
-	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
-		start = text.index('pin(\"rpt_ready\")'); at = text.index('setup_rising', start); \
-		at = text.index('values(\"', at) + 8; end = text.index(',', at); \
-		open(sys.argv[2], 'w').write(text[:at] + '260.59' + text[end:])" \
-		$(VIEWS)/misima_sync_ss.lib $(FAULTS)/setup_changed_ss.lib
+	cp $(VIEWS)/misima_sync_ss.lib $(FAULTS)/setup_changed_ss.lib
+	$(PYTHON) $(ROOT)/tests/faults/liberty_setup_changed.py --liberty $(FAULTS)/setup_changed_ss.lib
 	! cmp -s $(VIEWS)/misima_sync_ss.lib $(FAULTS)/setup_changed_ss.lib
 	SIDE=model VIEW_CORNER=ss LIBS="$(call view_libs,ss)" LIBERTY=$(FAULTS)/setup_changed_ss.lib \
 		NETLIST=$(VIEWS)/misima_sync.v SDC=$(VIEW_SDC) WORK=$(FAULTS) TABLE=$(FAULTS)/model_ss.txt \
