@@ -111,12 +111,55 @@ The monitor's checks have these limits:
 - The cover points are not collected, because the testbench is not built for coverage. The six counts are the
   check, and the 2-cycle counts are also reached once each by the full-rate runs.
 
+Engineering change 1
+====================
+
+Release 1.2's source, testbench and model are release 1.1's with the patches in ``eco/`` applied to a copy under
+``build/eco1/src`` (``make eco1-source``). ``make eco1-sim`` and ``make eco1-fourstate`` run the nine runs on that
+copy in the two simulators, and its sign-off configuration runs them on the patched RTL and on the changed
+netlist. The vectors are release 1.1's, because the generator now refuses ``trig`` bundles fewer than three
+bundles apart, whose pulses would join, and no case has them.
+
+Every run checks the two-cycle trigger rule (specification, Report stream). At the ports, every pulse of a case
+must last exactly two cycles, and the pulses must be as many as the model's triggers. With the core monitor, which
+also reports each edge where a ``trig`` bundle leaves EX, every cycle of ``rpt_trigger`` is checked against the
+rule, resets included. Each case of the specification's table has a check of its own that asserts the exact cycles
+over a window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``directed``
+     - ``trig`` bundles one and two cycles apart (three and four cycles high); a ``trig`` in the bundle of a
+       ``pinld`` frozen for about 48 cycles (nothing while frozen, then two cycles)
+   * - ``report``
+     - ``trig`` while ``rpt_ready`` is low, with the report path empty and full, and behind a report that waited
+       on the full path
+   * - ``reset``
+     - a reset that starts in the first or the second cycle of a pulse, and of a joined pulse; a ``trig`` in the
+       first bundle after each reset
+   * - ``restart``
+     - program packets that stop the core in the first or the second cycle of a pulse, and one that flushes a
+       ``trig`` from EX, over ten offsets of a five-bundle loop
+
+The patched testbench fails eight of the nine runs on release 1.1's RTL, whose pulse lasts one cycle, and each
+failure names its case (``stall`` has no ``trig``). It also failed on a copy of the patched RTL whose held register
+was left out of the reset. These checks have limits:
+
+- Without the monitor, as in the sign-off runs, the checks anchor on the first pulse of a window and the program's
+  known timing, so they see lengths and spacing but not the edge at which a bundle leaves EX.
+- A reset in the first cycle of a pulse, single or joined, and in the second cycle of a joined one gives the same
+  output in release 1.1, so those three checks cannot fail there.
+- A ``trig`` while the report path is full and ``rpt_ready`` is high is not run.
+
 The project's own checks
 ========================
 
 Each check below was run once on a bad input and seen to fail, as the table says. Only the bad inputs of the
 floorplan check and the spare check are part of continuous integration (``make -C flow check-fault
-check-spares-fault``). ``make bench-faults`` plants the faults of
+check-chain-fault check-spares-fault``). ``make bench-faults`` plants the faults of
 the restart trace, stop positions, restart bit, exact waits, wait covers and core monitor again, each in its own
 copy of the vectors or of the testbench under ``build/bench_faults``, and fails unless every run fails with its
 expected line. It builds the testbench five times, four of them side by side, and takes about 30 minutes. The
@@ -166,7 +209,7 @@ others were run once by hand.
      - typical libraries without LVT
    * - Scan shift (``scripts/scan_chains.py``, ``scripts/scan_shift_tb.sv``)
      - one chain's polarity flipped; a copy of the final netlist with the spare flop ``spare_x02y00_sdfh_0`` put into
-       a chain (the floorplan check's own count of spare flops on chains had no bad input)
+       a chain
    * - Four-state reset (``scripts/reset_xcheck_tb.sv``)
      - the output buffer of ``in_ready`` cut off
    * - GDS stream (``scripts/stream_gds.py``)
@@ -185,6 +228,21 @@ others were run once by hand.
      - a copy of ``func_ss.sdc`` with the ``-max`` delay of ``rpt_ready`` raised by 30 ps
    * - DRC of the windows that sign-off never draws (``scripts/drc_windows.py``)
      - two M3 squares of 100 nm drawn 8 nm apart in the keep-out
+   * - Spare cells taken by a change (``scripts/check_spares.py --taken``)
+     - a copy of the changed DEF with an input of the untaken ``spare_x06y04_nand2_0`` moved onto the scan enable;
+       a taken list that names a cell of the logic
+   * - Taken spare flops on the chains (``scripts/scan_chains.py --taken``)
+     - the changed netlist with the held flop's scan output left off the chain; release 1.1's netlist with the
+       taken list
+   * - Spare flops on chains in the floorplan check (``scripts/check_floorplan.tcl``)
+     - a copy of the placed DEF, and one of the changed DEF, with the untaken ``spare_x06y04_sdfh_0`` stitched into
+       a chain (``make -C flow check-chain-fault`` in continuous integration)
+   * - Masks of a change (``scripts/compare_gds_layers.py``)
+     - a copy of the changed GDS with a poly box added over a taken spare; one with a cell moved by one site
+   * - Abstract of the change equal to release 1.1's (``flow/eco1.mk``)
+     - a copy of the change's LEF with the pin ``in_data[0]`` moved
+   * - Trigger spacing of the vector generator (``model/gen_vectors.py``, patched)
+     - a case with two ``trig`` bundles in a row
 
 ``make -C flow -f views.mk check_views_fault`` plants the moved pin, the missing symmetry, the changed setup value,
 the missing leakage and the changed budget again, each in a copy under ``build/flow/views/fault``, and fails unless
@@ -195,4 +253,6 @@ each again in a copy of the project on every whole run. They are a placed cell i
 a scan enable tied low in the netlist (scan shift), ``rpt_valid`` left unreset (four-state reset check), a late
 SRAM clock (skew), an SLVT netlist (Vt mix), typical libraries without LVT (leakage), the moved LEF pin, the
 changed setup value, the M3 spacing error, an abstract that allows R90, a timing view with the cells' area, the
-changed port budget and a spare taken out of the final DEF (spare check).
+changed port budget and a spare taken out of the final DEF (spare check). Engineering change 1's sign-off
+configuration plants five of its own: an untaken spare rewired, the held flop off its chain, an untaken spare flop
+on a chain, a base layer changed in the GDS and a changed abstract.
