@@ -102,7 +102,7 @@ recheck-masks:
 
 recheck-abstract:
 	@$(call present,$(VIEWS)/misima_sync.lef $(ROOT)/build/views/misima_sync.lef)
-	cmp $(VIEWS)/misima_sync.lef $(ROOT)/build/views/misima_sync.lef \
+	@cmp $(VIEWS)/misima_sync.lef $(ROOT)/build/views/misima_sync.lef \
 		|| { echo "eco1: FAIL the abstract differs from release 1.1's"; exit 1; }
 	@echo "eco1: the abstract is release 1.1's"
 
