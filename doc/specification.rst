@@ -896,8 +896,8 @@ more), the trigger register's output (H's SI in place of the next flop's), the s
 tie nets, and the four new nets, ten in all. A net that lost a pin still reaches it, so its wires are taken off
 and it is routed anew on M2 to M4. R and the scan enable only gain a load, so they keep their wires and get a
 branch. The change's sign-off holds the rerouted nets to ten, and every other net, cell, pin and base layer to
-release 1.1's. The wires taken off N and the trigger register's output reach M5 and M6, so the change needs the
-masks of M2 to M6 and V1 to V5.
+release 1.1's. The wires taken off N and the trigger register's output reach M5 and M6, and so do the branches
+that the router adds to R and the scan enable, so the change needs the masks of M2 to M6 and V1 to V5.
 
 Corner cases
 ============
