@@ -642,6 +642,9 @@ after each ``trig`` bundle leaves EX instead of one, so that a receiver that sam
 ``clk`` sees every trigger. Two ``trig`` bundles one or two cycles apart give one pulse of three or four cycles, and a
 reset ends a pulse at the first edge that samples ``rst_n`` low. Every pin, the outline, the abstract, the power
 grid and the port budgets are release 1.1's, and the abstract is checked equal to release 1.1's byte for byte.
+The ``rpt_trigger`` output still comes from the same register, inverter and port buffer. In run 15 its path kept
+319.9 ps of setup slack at SS and 92.6 ps of hold slack at FF against its budgets, where release 1.1 had 332.0 and
+87.4 ps, because the register's output net was routed again.
 
 The change needs new masks of the metal and via layers below, and no others. The list comes from a comparison of
 release 1.1's GDS with release 1.2's, layer by layer (``scripts/compare_gds_layers.py``), in which every base layer

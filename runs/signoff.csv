@@ -17,3 +17,21 @@ misima_sync,synth_cells,39937
 misima_sync,throughput_msps,297.55
 misima_sync,timed_endpoints,23682
 misima_sync,wire_length_um,321385
+misima_sync_eco1,bench_conflict_freezes,0
+misima_sync_eco1,bench_cycles_per_vector,12.1
+misima_sync_eco1,bench_lanes,4
+misima_sync_eco1,bench_steady_end_ns,13084.2
+misima_sync_eco1,bench_steady_start_ns,1036.6
+misima_sync_eco1,cell_area_um2,5914.19
+misima_sync_eco1,core_area_um2,15459.5
+misima_sync_eco1,die_area_um2,15459.5
+misima_sync_eco1,excepted_endpoints,0
+misima_sync_eco1,exceptions,2
+misima_sync_eco1,hold_slack_ns,0.011292
+misima_sync_eco1,period_ns,1.111
+misima_sync_eco1,power_mw,33.3745
+misima_sync_eco1,setup_slack_ns,0.005088
+misima_sync_eco1,synth_cells,39833
+misima_sync_eco1,throughput_msps,297.55
+misima_sync_eco1,timed_endpoints,23686
+misima_sync_eco1,wire_length_um,321417
