@@ -14,3 +14,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 12_timing_correlation,2026-12-21,d9d5685,leakage recovery,n/a,n/a,n/a,0,n/a,n/a,"flow on sign-off's extraction within 1.4 ps of sign-off on the 200 worst setup endpoints; recovery margins 5 ps; cell leakage at TT 9.44 uW"
 13_release,2026-12-21,4a04734,sign-off and release,0.005,0.000,0.0146,0,0,5810,"SIGNOFF PASS from a clean checkout: 29 passed, faults 9 of 9, die area 15,459.5 um2 within the goal; RVT 88.7%; cell leakage 9.43 uW at TT; IR 1.61%; power 33.1 mW"
 14_release_1_1,2026-12-21,90da8ff,sign-off and release,0.005,0.000,0.0113,0,0,5914,"SIGNOFF PASS from a clean checkout: 29 passed, release 30 passed, faults 13 of 13; 840 spare cells (1.55% besides ties), each type within 19.3 um; handed-off constraints within 0.01 ps; RVT 91.5%; power 33.4 mW"
+15_release_1_2_first,2026-12-22,ce5a62f,sign-off,0.005,0.000,0.0113,0,0,5914,"release 1.1 SIGNOFF PASS (29 passed); engineering change 1 SIGNOFF FAIL on one fault entry only: make echoed the abstract recheck's FAIL text without the fault; frozen 0 changes, 10 nets rerouted"
+15_release_1_2,2026-12-22,012a4e2,sign-off and release,0.005,0.000,0.0113,0,0,5914,"release 1.1 SIGNOFF PASS (29 passed, faults 13 of 13) and engineering change 1 SIGNOFF PASS (30 passed, faults 5 of 5) from one clean make signoff; frozen 0 changes, 0 cells added, removed, moved or resized, 10 nets rerouted; masks M2 to M6 and V1 to V5; release 1.1 final DEF equal to run 14's"
