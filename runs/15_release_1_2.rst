@@ -1,6 +1,6 @@
-=============================================================
+===============================================================
 Run 15: engineering change 1 and release 1.2 from a clean build
-=============================================================
+===============================================================
 
 The design was cloned at commit ``012a4e2`` into a new folder with an empty build folder, and ``make signoff
 SIGNOFF_FLAGS=--record`` rebuilt release 1.1 to GDS with its checks, views and DRC window check, then built
