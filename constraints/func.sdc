@@ -1,6 +1,7 @@
 # Functional mode constraints
 
-set period 1111
+# Clock period in ps. Each speed grade's configuration sets CLOCK_PERIOD_PS: 1111 at 900 MHz, 1000 at 1.0 GHz.
+set period $::env(CLOCK_PERIOD_PS)
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]

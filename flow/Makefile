@@ -1,7 +1,8 @@
 # Layout flow of misima_sync, from synthesis to detailed placement
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-FLOW := $(ROOT)/flow
+# Stage scripts and settings; a speed grade points this at its own folder of them
+FLOW ?= $(ROOT)/flow
 BUILD ?= $(ROOT)/build/flow
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -21,11 +22,13 @@ RTL_LIST ?= $(ROOT)/rtl/files.f
 RTL := $(wildcard $(ROOT)/rtl/*.sv $(ROOT)/rtl/*.svh $(ROOT)/rtl/*/*.sv) $(RTL_LIST)
 SDC_FUNC := $(ROOT)/constraints/func.sdc
 SDC_SHIFT := $(ROOT)/constraints/shift.sdc
+# Functional clock period in ps, which the constraints read; a speed grade sets its own
+CLOCK_PERIOD_PS ?= 1111
 
 # Run-time copies of the kit's Liberty files, slow and fast corners, RVT and LVT
 LIB := $(BUILD)/lib
 LIB_SOURCE := $(PLATFORM_DIR)/lib/NLDM
-VTS := RVT LVT
+VTS ?= RVT LVT
 corner_libs = $(foreach vt,$(VTS),$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
 	OA_$(vt)_$(1)_nldm_211120 SEQ_$(vt)_$(1)_nldm_220123 SIMPLE_$(vt)_$(1)_nldm_211120,$(LIB)/asap7sc7p5t_$(group).lib))
 MACROS := fakeram7_128x64 fakeram_256x64 fakeram7_256x32
@@ -37,7 +40,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-export ROOT FLOW BUILD THREADS LANES PLATFORM_DIR RTL_LIST SDC_FUNC SDC_SHIFT
+export ROOT FLOW BUILD THREADS LANES PLATFORM_DIR RTL_LIST SDC_FUNC SDC_SHIFT CLOCK_PERIOD_PS
 export LIBS_SS LIBS_FF LIBS_MACRO LEFS DONT_USE
 
 .PHONY: all libs lint synth lanes8 floorplan pdn scan global stitch spares detail report picture check \

@@ -15,6 +15,7 @@ gds = "$layout/misima_sync.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "1111" }
 
 # Scan shift at 100 MHz
 [[mode]]

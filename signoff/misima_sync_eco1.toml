@@ -44,6 +44,7 @@ max = 10
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "1111" }
 
 # Scan shift at 100 MHz
 [[mode]]
