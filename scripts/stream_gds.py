@@ -73,7 +73,10 @@ def main():
         print("gds: the routing is missing from the stream")
         return 1
 
-    layout.write(args.out)
+    # Write without the library and cell dates, so that a rebuild gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out} ({os.path.getsize(args.out) // 1024} KiB)")
     return 0
 
