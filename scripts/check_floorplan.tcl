@@ -1,6 +1,15 @@
 # Floorplan and scan check
 
-source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+# Read the settings of the grade under check, release 1.1's unless SETTINGS names a grade's own
+if {[info exists ::env(SETTINGS)]} {
+    source $::env(SETTINGS)
+} else {
+    source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+}
+
+# Take the starting utilization and its band from the grade's plan, 54% within 1.5 points at 900 MHz
+set target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 0.54}]
+set band [expr {[info exists ::env(UTILIZATION_BAND)] ? $::env(UTILIZATION_BAND) : 0.015}]
 
 set failures 0
 proc fail {message} {
@@ -23,7 +32,7 @@ foreach lef $::env(LEFS) {
 }
 
 # Flow settings against the targets
-check {abs($utilization - 0.54) < 1e-6} "starting utilization is set to 54%"
+check {abs($utilization - $target) < 1e-6} [format "starting utilization is set to %.1f%%" [expr {100 * $target}]]
 check {abs($aspect_ratio - 1.5) < 1e-6} "aspect ratio is set to 1.5"
 check {abs($core_width / $core_height - 1.5) < 1e-3} "frozen outline is 1.5 times as wide as tall"
 check {$keepout_width == 40.0 && $keepout_height == 30.0} "keep-out is set to 40 x 30 um"
@@ -60,7 +69,8 @@ foreach inst [$block getInsts] {
     }
 }
 set start [expr {$area / ($width * $height - $keepout_width * $keepout_height)}]
-check {abs($start - 0.54) < 0.015} [format "starting utilization %.1f%% is near 54%%" [expr {100 * $start}]]
+check {abs($start - $target) < $band} [format "starting utilization %.1f%% is within %.1f points of %.1f%%" \
+    [expr {100 * $start}] [expr {100 * $band}] [expr {100 * $target}]]
 
 # The placed design
 odb::dbChip_destroy [[ord::get_db] getChip]
