@@ -14,7 +14,8 @@ include tools/sim.mk
 
 .PHONY: test tools-check ci vectors vectors-check model-test sim-list sim-build sim sim-run sim-fourstate \
 	bench-faults function flow-ci early layout views drc-windows layout-picture signoff clean \
-	eco1-source eco1-function eco1-sim eco1-fourstate eco1-layout eco1-views eco1-drc-windows
+	eco1-source eco1-function eco1-sim eco1-fourstate eco1-bench-faults eco1-layout eco1-views eco1-drc-windows \
+	grade-source grade-lock grade-sim grade-fourstate grade-layout grade-views grade-drc-windows grade-early
 
 test: ci
 
@@ -84,7 +85,16 @@ flow-ci:
 early:
 	$(MAKE) -C flow signoff-early
 
-ci: tools-check model-test vectors-check function flow-ci early eco1-function
+# The release's jobs share one build folder and run in turn, beside the grade's
+ci: tools-check model-test vectors-check
+	$(MAKE) -j 2 ci-release ci-grade
+
+.PHONY: ci-release ci-grade
+ci-release:
+	$(MAKE) -j 1 function flow-ci early eco1-function
+
+ci-grade:
+	$(MAKE) -j 1 grade-lock grade-early
 
 # Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
 layout:
@@ -117,6 +127,17 @@ eco1-sim: eco1-source
 eco1-fourstate: eco1-source
 	$(MAKE) sim-fourstate $(ECO1_SIM)
 
+# Planted bench faults on the patched copy. The script runs from its own root, so that root is a copy of the
+# patched source with this Makefile and tools/ beside it.
+ECO1_BENCH_ROOT := build/eco1/bench_root
+
+eco1-bench-faults: eco1-source
+	rm -rf $(ECO1_BENCH_ROOT)
+	mkdir -p $(ECO1_BENCH_ROOT)
+	cp -r build/eco1/src/. $(ECO1_BENCH_ROOT)
+	cp -r Makefile tools $(ECO1_BENCH_ROOT)
+	$(ECO1_BENCH_ROOT)/tests/faults/bench_faults.sh $(CURDIR)/build/eco1/bench_faults
+
 eco1-layout: layout eco1-source
 	$(ECO1) eco1 eco1_synth eco1_masks
 
@@ -126,12 +147,53 @@ eco1-views: views eco1-layout
 eco1-drc-windows: eco1-layout
 	$(ECO1) check_drc_windows
 
-# Pass SIGNOFF_FLAGS=--record to record the run
+# The 1.0 GHz speed grade: release 1.2's patched source laid out anew at 1.0 ns
+GRADE := $(MAKE) -C flow -f grade_1ghz.mk
+GRADE_SIM := RTL_FILES=build/grade_1ghz/src/files.f SIM=build/grade_1ghz/sim \
+	SIM_FLAGS=+vectors=build/grade_1ghz/src/tests/vectors \
+	BENCH_FILES="build/grade_1ghz/src/tb/misima_sync_tb.sv build/grade_1ghz/src/tb/core_monitor.sv"
+
+grade-source:
+	$(GRADE) grade_source
+
+grade-lock: grade-source
+	signoff run signoff/misima_sync_1ghz.toml --only lock
+
+grade-sim: grade-source
+	$(MAKE) sim $(GRADE_SIM)
+
+grade-fourstate: grade-source
+	$(MAKE) sim-fourstate $(GRADE_SIM)
+
+grade-layout: grade-source
+	$(GRADE) grade
+
+grade-views: grade-layout
+	$(GRADE) -j 3 grade_views
+
+grade-drc-windows: grade-layout
+	$(GRADE) check_drc_windows
+
+grade-early: grade-source
+	$(GRADE) grade_early
+
+# Pass SIGNOFF_FLAGS=--record to record the run. The three builds are independent and may run side by side
+# (make -j 3 signoff-builds).
 SIGNOFF_FLAGS ?=
 
-signoff: layout views drc-windows sim-fourstate eco1-layout eco1-views eco1-drc-windows eco1-fourstate
+.PHONY: signoff-builds release-builds eco1-builds grade-builds
+release-builds: layout views drc-windows sim-fourstate
+
+eco1-builds: release-builds eco1-layout eco1-views eco1-drc-windows eco1-fourstate
+
+grade-builds: grade-layout grade-views grade-drc-windows grade-fourstate
+
+signoff-builds: eco1-builds grade-builds
+
+signoff: signoff-builds
 	signoff run signoff/misima_sync.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_eco1.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/misima_sync_1ghz.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/sim

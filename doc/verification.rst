@@ -154,6 +154,55 @@ was left out of the reset. These checks have limits:
   output in release 1.1, so those three checks cannot fail there.
 - A ``trig`` while the report path is full and ``rpt_ready`` is high is not run.
 
+Planted bench faults
+--------------------
+
+``make eco1-bench-faults`` plants the nine faults of ``make bench-faults`` in the patched testbench and vectors
+and runs them on the patched RTL. Because the fault script runs from the folder two levels above its own, the
+target copies ``build/eco1/src`` together with the ``Makefile`` and ``tools/`` into ``build/eco1/bench_root`` and
+runs that copy's script, which writes its copies and logs to ``build/eco1/bench_faults``. Every ``sed`` expression
+of the script still matches the patched testbench, and the run takes about 30 minutes, as in release 1.1.
+
+The figures come from the patched bench at the current commit. The sound bench passed ``stall`` and ``restart``,
+and 9 of the 9 faults were caught, so none is missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Line that failed the run
+   * - ``trace_value``
+     - ``restart``
+     - 1 trace records differ from restart_new.trace.hex
+   * - ``trace_short``
+     - ``restart``
+     - r1 = 01fd after the last traced bundle, where the model writes nothing more
+   * - ``info_extra``
+     - ``restart``
+     - 89 records read, 90 expected
+   * - ``trace_missing``
+     - ``restart``
+     - 0 records read, 89 expected
+   * - ``loop_21``
+     - ``restart``
+     - stops after 20 of the 21 loop bundles
+   * - ``restart_bit``
+     - ``restart``
+     - the core restarted after a program write without restart
+   * - ``late_release``
+     - ``stall``
+     - pinld 1 at 26 waited 2 cycles from 0 samples queued
+   * - ``waits_345``
+     - ``stall``
+     - the cover of an exact 1-cycle pinld wait with a load in flight was never hit
+   * - ``no_monitor``
+     - ``stall``
+     - the bench was built with CORE_MONITOR, but no core monitor is bound into misima_sync
+
+The script plants no fault in the trigger checks. Those were seen to fail on release 1.1's RTL and on the copy
+whose held register was left out of the reset, as described above.
+
 The project's own checks
 ========================
 
