@@ -44,7 +44,8 @@ VIEW_FILES := $(VIEWS)/misima_sync.gds $(VIEWS)/misima_sync.lef $(VIEWS)/misima_
 	$(foreach kernel,$(KERNELS),$(VIEWS)/kernels/$(kernel).s $(VIEWS)/kernels/$(kernel).hex \
 		$(VIEWS)/kernels/$(kernel).packet.hex)
 
-.PHONY: views check_views check_lef check_liberty check_sdc check_views_fault layout_picture placed_picture
+.PHONY: views check_views check_lef check_liberty check_sdc check_abstract check_views_fault check_sdc_period_fault \
+	check_abstract_fault layout_picture placed_picture
 
 views: $(VIEWS)/MANIFEST.txt
 	@cat $<
@@ -146,8 +147,11 @@ $(VIEWS)/kernels/%.packet.hex: $(ROOT)/tests/cases/%.s $(ROOT)/model/asm.py $(RO
 $(VIEWS)/MANIFEST.txt: $(VIEW_FILES) $(SCRIPTS)/views_manifest.py
 	$(PYTHON) $(SCRIPTS)/views_manifest.py --views $(VIEWS) --root $(ROOT) --git $(GIT) --out $@ $(VIEW_FILES)
 
-# Checks of the abstract against the layout, and of the timing models and constraints against the routed design
-check_views: check_lef check_liberty check_sdc
+# Checks of the abstract against the layout, and of the timing models and constraints against the routed design.
+# A build that must keep another build's outline and pins names that build's abstract in ABSTRACT_REFERENCE.
+ABSTRACT_REFERENCE ?=
+
+check_views: check_lef check_liberty check_sdc $(if $(ABSTRACT_REFERENCE),check_abstract)
 
 check_lef: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(SCRIPTS)/check_lef.py
 	$(PYTHON) $(SCRIPTS)/check_lef.py --lef $(VIEWS)/misima_sync.lef --def $(BUILD)/final.def \
@@ -190,9 +194,28 @@ $(VIEW_WORK)/ports_%_handoff.txt: $(VIEWS)/%.sdc $(VIEWS)/misima_sync.v $(VIEW_S
 	@mkdir -p $(LOGS)
 	$(call sdc_timing,$<,$(call corner_of,$*),$@,port_slack_$*)
 
-check_sdc: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_sdc_views.py \
+# Handed-off constraints read alone, each clock's period against the limits of its mode
+# $(1): cases, $(2): limits, $(3): folder of the session scripts and logs, $(4): report
+VIEW_LIMITS ?= $(ROOT)/signoff/misima_sync.limits.toml
+sdc_cases = $(foreach case,$(SDC_CASES),--case $(call mode_of,$(case)) $(call corner_of,$(case)) $(VIEWS)/$(case).sdc)
+sdc_period_check = $(PYTHON) $(SCRIPTS)/check_sdc_period.py $(1) \
+	$(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(call view_libs,$(corner))) \
+	--netlist $(VIEWS)/misima_sync.v --limits $(2) --sta $(STA) --threads $(THREADS) --work $(3) --report $(4)
+
+check_sdc: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_sdc_views.py $(SCRIPTS)/check_sdc_period.py $(VIEW_LIMITS) \
 		$(foreach case,$(SDC_CASES),$(VIEW_WORK)/ports_$(case)_source.txt $(VIEW_WORK)/ports_$(case)_handoff.txt)
-	$(call sdc_check,$(VIEW_WORK),$(REPORTS)/views_sdc.txt)
+	status=0; $(call sdc_check,$(VIEW_WORK),$(REPORTS)/views_sdc.txt) || status=1; \
+	$(call sdc_period_check,$(sdc_cases),$(VIEW_LIMITS),$(VIEW_WORK)/sdc_period,$(REPORTS)/views_sdc_period.txt) \
+		|| status=1; exit $$status
+
+# Abstract against the reference abstract: outline, symmetry and every pin, obstructions left free
+# $(1): abstract, $(2): reference, $(3): report
+abstract_check = $(PYTHON) $(SCRIPTS)/check_abstract.py --lef $(1) --reference $(2) --report $(3)
+reference_given = test -n "$(ABSTRACT_REFERENCE)" || { echo "check_abstract: ABSTRACT_REFERENCE is not set"; exit 1; }
+
+check_abstract: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_abstract.py $(ABSTRACT_REFERENCE)
+	@$(reference_given)
+	$(call abstract_check,$(VIEWS)/misima_sync.lef,$(ABSTRACT_REFERENCE),$(REPORTS)/views_abstract.txt)
 
 # Each check must fail on a view with one fault: a pin moved and the symmetry left out in the LEF, a setup value
 # changed and the leakage left out in the Liberty, and one port budget changed in the constraints
@@ -238,6 +261,42 @@ check_views_fault: $(VIEWS)/MANIFEST.txt $(BUILD)/final.def $(VIEW_WORK)/flat_ss
 	grep '^FAIL func SS: every port.s slack under the handed-off constraints' $(FAULTS)/sdc.txt
 	grep 'rpt_ready setup' $(FAULTS)/sdc.txt
 
+# The period check must pass on the functional constraints at SS against the views' own limits and fail against
+# the limits of the other speed grade, whose period differs
+SPEED_GRADE_LIMITS := $(ROOT)/signoff/misima_sync.limits.toml $(ROOT)/signoff/misima_sync_1ghz.limits.toml
+PERIOD_FAULT_LIMITS ?= $(firstword $(foreach file,$(SPEED_GRADE_LIMITS),\
+	$(if $(filter $(notdir $(file)),$(notdir $(VIEW_LIMITS))),,$(file))))
+
+check_sdc_period_fault: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_sdc_period.py $(VIEW_LIMITS) $(PERIOD_FAULT_LIMITS) \
+		| $(VIEW_LIBS)
+	@mkdir -p $(FAULTS)
+	$(call sdc_period_check,--case func ss $(VIEWS)/func_ss.sdc,$(VIEW_LIMITS),$(FAULTS)/sdc_period,\
+		$(FAULTS)/sdc_period_own.txt) > $(FAULTS)/sdc_period_own.log 2>&1
+	! $(call sdc_period_check,--case func ss $(VIEWS)/func_ss.sdc,$(PERIOD_FAULT_LIMITS),$(FAULTS)/sdc_period,\
+		$(FAULTS)/sdc_period.txt) > $(FAULTS)/sdc_period.log 2>&1
+	grep '^FAIL func SS: clk period in func_ss.sdc is [0-9.]* ps, in $(notdir $(PERIOD_FAULT_LIMITS)) ' \
+		$(FAULTS)/sdc_period.txt
+
+# The abstract check must pass on a copy without obstructions and fail on one pin moved and on two pins swapped
+check_abstract_fault: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_abstract.py
+	@mkdir -p $(FAULTS)
+	sed '/^  OBS$$/,/^END misima_sync$$/ {/^ *RECT /d}' $(VIEWS)/misima_sync.lef > $(FAULTS)/obs_removed.lef
+	! cmp -s $(VIEWS)/misima_sync.lef $(FAULTS)/obs_removed.lef
+	$(call abstract_check,$(FAULTS)/obs_removed.lef,$(VIEWS)/misima_sync.lef,$(FAULTS)/abstract_obs.txt) \
+		> $(FAULTS)/abstract_obs.log 2>&1
+	cp $(VIEWS)/misima_sync.lef $(FAULTS)/abstract_pin_moved.lef
+	$(PYTHON) $(ROOT)/tests/faults/lef_pin_moved.py --lef $(FAULTS)/abstract_pin_moved.lef
+	! $(call abstract_check,$(FAULTS)/abstract_pin_moved.lef,$(VIEWS)/misima_sync.lef,$(FAULTS)/abstract_pin.txt) \
+		> $(FAULTS)/abstract_pin.log 2>&1
+	grep '^FAIL every pin has the reference.s port shapes' $(FAULTS)/abstract_pin.txt
+	grep 'in_data\[0\]: M4 RECT (.*) is in the LEF only' $(FAULTS)/abstract_pin.txt
+	awk '/^  PIN in_data\[0\]$$/ {held = 1} \
+		held {text = text $$0 "\n"; if ($$0 ~ /^  END in_data\[0\]$$/) held = 0; next} \
+		{print} /^  END in_data\[10\]$$/ {printf "%s", text}' $(VIEWS)/misima_sync.lef > $(FAULTS)/pins_swapped.lef
+	! $(call abstract_check,$(FAULTS)/pins_swapped.lef,$(VIEWS)/misima_sync.lef,$(FAULTS)/abstract_order.txt) \
+		> $(FAULTS)/abstract_order.log 2>&1
+	grep '^FAIL the pins are in the reference.s order' $(FAULTS)/abstract_order.txt
+
 # Small picture of the routed layout for the README
 layout_picture: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
 	rm -f $(ROOT)/doc/misima_sync_layout.png
@@ -252,7 +311,7 @@ placed_picture: $(BUILD)/7_detail.odb $(FLOW)/picture.tcl
 	test -s $(ROOT)/doc/misima_sync_placed.png
 
 # The view checks again on the views as they stand, for a copy of the build with other file dates
-.PHONY: recheck-lef recheck-liberty recheck-sdc
+.PHONY: recheck-lef recheck-liberty recheck-sdc recheck-reference-abstract
 
 recheck-lef:
 	@$(call present,$(VIEWS)/misima_sync.lef $(BUILD)/final.def)
@@ -271,12 +330,20 @@ recheck-liberty: | $(VIEW_LIBS)
 		$(RECHECK)/views_liberty_$(corner).txt) || status=1;) exit $$status
 
 recheck-sdc: | $(VIEW_LIBS)
-	@$(call present,$(VIEWS)/misima_sync.v $(VIEW_SPEFS) $(VIEW_SDCS) \
+	@$(call present,$(VIEWS)/misima_sync.v $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIMITS) \
 		$(foreach case,$(SDC_CASES),$(VIEW_WORK)/ports_$(case)_source.txt))
 	@mkdir -p $(RECHECK) $(LOGS)
 	$(foreach case,$(SDC_CASES),\
 		$(call sdc_timing,$(VIEWS)/$(case).sdc,$(call corner_of,$(case)),$(RECHECK)/ports_$(case)_handoff.txt,recheck_$(case));)
-	$(call sdc_check,$(RECHECK),$(RECHECK)/views_sdc.txt)
+	status=0; $(call sdc_check,$(RECHECK),$(RECHECK)/views_sdc.txt) || status=1; \
+	$(call sdc_period_check,$(sdc_cases),$(VIEW_LIMITS),$(RECHECK)/sdc_period,$(RECHECK)/views_sdc_period.txt) \
+		|| status=1; exit $$status
+
+recheck-reference-abstract:
+	@$(reference_given)
+	@$(call present,$(VIEWS)/misima_sync.lef $(ABSTRACT_REFERENCE))
+	@mkdir -p $(RECHECK)
+	$(call abstract_check,$(VIEWS)/misima_sync.lef,$(ABSTRACT_REFERENCE),$(RECHECK)/views_abstract.txt)
 
 # The platform's DRC deck on the die windows that sign-off's drc check never draws
 DECK := $(PLATFORM_DIR)/drc/asap7.lydrc

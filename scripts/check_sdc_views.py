@@ -16,6 +16,7 @@ CHECKS = ["setup rise", "setup fall", "hold rise", "hold fall"]
 # Commands and names that would read outside the hand-off set
 READS = re.compile(r"(^|[\[;])\s*(source|open|exec|load|glob|file|package|include|read_\w+)\b")
 HELPER = re.compile(r"at_mean_arrival|mean_clock_arrival|-reference_pin|/opt/")
+ENVIRONMENT = re.compile(r"\$\{?(::)?env\(|::env\b|\bglobal\s+env\b|\bgetenv\b")
 
 
 class Fault(Exception):
@@ -74,9 +75,13 @@ def check_text(report, path, mode, corner):
     reads = []
     for number, line in enumerate(lines, 1):
         code = line.split("#", 1)[0] if line.lstrip().startswith("#") else line
-        if READS.search(code) or HELPER.search(code):
+        if READS.search(code) or HELPER.search(code) or ENVIRONMENT.search(code):
             reads.append(f"{number}: {line.strip()}")
-    report.check(not reads, f"{os.path.basename(path)} reads nothing and names no helper", reads)
+    report.check(not reads, f"{os.path.basename(path)} reads nothing, not even the environment, and names no helper",
+                 reads)
+    clocks = [line for line in lines if re.match(r"\s*create_clock\b", line)]
+    plain = [line for line in clocks if not re.search(r" -period \d+(\.\d+)? ", line + " ")]
+    report.check(clocks and not plain, f"every create_clock gives a plain period ({len(clocks)} found)", plain)
     delays = [line for line in lines if re.match(r"\s*set_(input|output)_delay\b", line)]
     plain = [line for line in delays if not re.search(r" -(max|min) -?\d+(\.\d+)? ", line + " ")]
     report.check(delays and not plain, f"{len(delays)} port delays, each a plain number", plain)

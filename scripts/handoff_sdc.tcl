@@ -15,8 +15,9 @@ read_spef $::env(SPEF)
 # The project's constraints resolve their port budgets against the built tree, as sign-off does
 set ::clock_tree_built 1
 
-# Note every port delay with the line that sets it, when the budgets are to be written out as numbers
+# Note every port delay and clock with the line that sets it, when they are to be written out as numbers
 set delays {}
+set clocks {}
 if {[info exists ::env(HANDOFF)]} {
     foreach command {set_input_delay set_output_delay} {
         rename ::$command ::noted_$command
@@ -24,6 +25,17 @@ if {[info exists ::env(HANDOFF)]} {
             lappend ::delays [list %1$s [info frame -1] $args]
             uplevel 1 [list ::noted_%1$s {*}$args]
         } $command]
+    }
+    rename ::create_clock ::noted_create_clock
+    proc ::create_clock {args} {
+        set index [lsearch -exact $args -name]
+        if {$index >= 0} {
+            set name [lindex $args $index+1]
+        } else {
+            set name [get_full_name [lindex [lindex $args end] 0]]
+        }
+        lappend ::clocks [list $name [info frame -1]]
+        uplevel 1 [list ::noted_create_clock {*}$args]
     }
 }
 
@@ -164,6 +176,51 @@ if {![dict size $references]} {
     error "no port delay of [file tail $sdc] counts from a reference pin"
 }
 
+# Split a command as written into its words, a bracketed, braced or quoted word whole
+proc command_words {text} {
+    set words {}
+    set word ""
+    foreach piece [regexp -all -inline {\S+} $text] {
+        set word [string trimleft "$word $piece"]
+        if {[info complete $word]} {
+            lappend words $word
+            set word ""
+        }
+    }
+    if {$word ne ""} {
+        error "unbalanced command: $text"
+    }
+    return $words
+}
+
+# Write each clock's period as the timer has it into the line that creates the clock
+set clock_lines {}
+foreach clock $clocks {
+    lassign $clock name frame
+    if {[dict get $frame type] ne "source" || [file normalize [dict get $frame file]] ne $sdc} {
+        error "create_clock is called outside the top level of [file tail $sdc]: [dict get $frame cmd]"
+    }
+    set line [dict get $frame line]
+    set command_text [dict get $frame cmd]
+    if {[dict exists $clock_lines $line] || [string first "\n" $command_text] >= 0} {
+        error "[file tail $sdc]:$line: a clock must be created on one line of its own"
+    }
+    set words [command_words $command_text]
+    set index [lsearch -exact $words -period]
+    if {$index < 0 || $index + 1 >= [llength $words]} {
+        error "[file tail $sdc]:$line: create_clock without -period"
+    }
+    set period [get_property [get_clocks $name] period]
+    if {[string first . $period] >= 0} {
+        set period [string trimright [string trimright $period 0] .]
+    }
+    dict set clock_lines $line [join [lreplace $words $index+1 $index+1 $period]]
+    puts "handoff_sdc: clock $name has a period of $period"
+}
+if {![dict size $clock_lines]} {
+    error "[file tail $sdc] creates no clock"
+}
+
 # Describe the reference arrivals where the project's constraints asked for them
 set note {}
 dict for {clock pins} $references {
@@ -193,6 +250,11 @@ foreach text [lrange $source_lines 1 end] {
     incr number
     if {[dict exists $lines $number]} {
         lappend output [dict get $lines $number]
+    } elseif {[dict exists $clock_lines $number]} {
+        regexp {^\s*} $text indent
+        lappend output $indent[dict get $clock_lines $number]
+    } elseif {[regexp {^(\s*)set\s+(\w+)\s+\$(?:::)?env\((\w+)\)\s*$} $text -> indent variable name]} {
+        lappend output $indent[list set $variable $::env($name)]
     } elseif {[regexp {^\s*source\s+(\S+)\s*$} $text -> file]} {
         # Leave out the helper, which lies outside the repository. A file of the project's own would have to be
         # handed off too, which is not handled.
@@ -216,6 +278,15 @@ foreach variable $dropped {
 }
 if {![llength $dropped]} {
     error "[file tail $sdc] asks for no reference arrival"
+}
+
+# Refuse any other read of the environment, which the receiving team's session will not have
+set number 0
+foreach text [split $result \n] {
+    incr number
+    if {![regexp {^\s*#} $text] && [regexp {\$\{?(?:::)?env\(|::env\M|\mglobal\s+env\M|\mgetenv\M} $text]} {
+        error "line $number of the handed-off [file tail $sdc] still reads the environment: [string trim $text]"
+    }
 }
 
 # Write the handed-off file
