@@ -13,6 +13,10 @@ VIEWS := $(GRADE)/views
 RTL_LIST := $(GRADE_SOURCE)/files.f
 CLOCK_PERIOD_PS := 1000
 
+# Hand-off constraints held to the grade's limits, and the abstract to release 1.1's
+VIEW_LIMITS := $(ROOT)/signoff/misima_sync_1ghz.limits.toml
+ABSTRACT_REFERENCE := $(ROOT)/build/views/misima_sync.lef
+
 # Repair and recovery may use every Vt; synthesis maps to RVT and LVT as in release 1.1
 VTS := RVT LVT SLVT
 
@@ -35,6 +39,10 @@ $(FLOW)/%.tcl: $(GRADE_SCRIPTS)/%.tcl
 	cp $< $@
 
 $(FLOW)/%.tcl: $(ROOT)/flow/%.tcl
+	@mkdir -p $(FLOW)
+	cp $< $@
+
+$(FLOW)/%.txt: $(ROOT)/flow/%.txt
 	@mkdir -p $(FLOW)
 	cp $< $@
 
@@ -92,7 +100,17 @@ grade_power_sources: $(BUILD)/7_detail.odb $(SCRIPTS)/power_sources.tcl
 	cmp $(REPORTS)/power_sources.txt $(ROOT)/flow/power_sources.txt
 
 # Hand-off views of the grade, with the abstract held to release 1.1's
-grade_views: views check_views
+grade_views: views check_views check_sdc_period_fault check_abstract_fault
+
+# Timing budget of the grade's paths, stage by stage, on the same database
+.PHONY: budget
+budget: $(REPORTS)/grade_budget.txt
+
+$(REPORTS)/grade_budget.txt: $(RELEASE_BUILD)/12_eco.odb $(RELEASE_BUILD)/12_eco_rcx.spef $(SCRIPTS)/grade_budget.tcl \
+		$(COMMON)
+	@mkdir -p $(REPORTS) $(LOGS)
+	BUILD=$(RELEASE_BUILD) STAGE=12_eco SPEF=$(RELEASE_BUILD)/12_eco_rcx.spef REPORT=$@ \
+		$(call layout_script,$(SCRIPTS)/grade_budget.tcl,grade_budget)
 
 # Early sign-off run on the grade's placed design
 grade_early: early

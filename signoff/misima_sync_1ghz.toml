@@ -133,3 +133,17 @@ build = "python3 tests/faults/spare_removed.py --def build/grade_1ghz/flow/final
 command = "make -C flow -f grade_1ghz.mk recheck-spares"
 says = "FAIL every cluster holds 14 cells as planned"
 needs = ["build/grade_1ghz/flow/final.def", "build/grade_1ghz/flow/13_vt.v", "build/grade_1ghz/flow/6_spares.def", "build/grade_1ghz/flow/misima_sync.gds"]
+
+[[fault]]
+name = "sdc_period_kept"
+build = "sed -i 's/-period 1000 /-period 1111 /' build/grade_1ghz/views/func_ss.sdc"
+command = "make -C flow -f grade_1ghz.mk recheck-sdc"
+says = "FAIL func SS: clk period in func_ss.sdc is 1111.000 ps"
+needs = ["build/grade_1ghz/views/*.sdc", "build/grade_1ghz/views/*.spef", "build/grade_1ghz/views/misima_sync.v", "build/grade_1ghz/flow/views/*", "build/grade_1ghz/flow/lib/*.lib"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/lef_pin_moved.py --lef build/grade_1ghz/views/misima_sync.lef"
+command = "make -C flow -f grade_1ghz.mk recheck-reference-abstract"
+says = "FAIL every pin has the reference's port shapes"
+needs = ["build/grade_1ghz/views/misima_sync.lef", "build/views/misima_sync.lef"]
