@@ -168,7 +168,7 @@ grade-fourstate: grade-source
 grade-layout: grade-source
 	$(GRADE) grade
 
-grade-views: grade-layout
+grade-views: grade-layout views
 	$(GRADE) -j 3 grade_views
 
 grade-drc-windows: grade-layout

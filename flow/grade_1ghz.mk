@@ -17,6 +17,10 @@ CLOCK_PERIOD_PS := 1000
 VIEW_LIMITS := $(ROOT)/signoff/misima_sync_1ghz.limits.toml
 ABSTRACT_REFERENCE := $(ROOT)/build/views/misima_sync.lef
 
+# The router's timing model of the grade reads the setup of rpt_ready up to 4.7 ps better than the routed design,
+# so the views pad it to the routed design's figure
+VIEW_GUARD := 1
+
 # Repair and recovery may use every Vt; synthesis maps to RVT and LVT as in release 1.1
 VTS := RVT LVT SLVT
 

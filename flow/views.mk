@@ -72,8 +72,23 @@ $(VIEW_WORK)/leakage_%.txt: $(VIEWS)/misima_sync.v $(SCRIPTS)/block_leakage.py $
 	$(PYTHON) $(SCRIPTS)/block_leakage.py --corner $* --netlist $(VIEWS)/misima_sync.v --liberty $(call view_libs,$*) \
 		--report $@
 
+# A build may pad the timing model where it reads a port's slack better than the routed design (VIEW_GUARD)
+VIEW_GUARD ?=
+VIEW_MODEL := $(if $(VIEW_GUARD),guarded_model,timing_model)
+
+$(VIEW_WORK)/model_raw_%.txt: $(VIEW_WORK)/timing_model_%.lib $(VIEWS)/misima_sync.v $(VIEW_SDC) \
+		$(SCRIPTS)/port_timing.tcl $(VIEW_LIBS)
+	@mkdir -p $(LOGS) $(VIEW_WORK)/raw
+	SIDE=model VIEW_CORNER=$* LIBS="$(call view_libs,$*)" LIBERTY=$< NETLIST=$(VIEWS)/misima_sync.v \
+		SDC=$(VIEW_SDC) WORK=$(VIEW_WORK)/raw TABLE=$@ $(call timing,$(SCRIPTS)/port_timing.tcl,port_timing_raw_$*)
+
+$(VIEW_WORK)/guarded_model_%.lib: $(VIEW_WORK)/timing_model_%.lib $(VIEW_WORK)/flat_%.txt $(VIEW_WORK)/model_raw_%.txt \
+		$(SCRIPTS)/liberty_guard.py $(SCRIPTS)/liberty.py
+	$(PYTHON) $(SCRIPTS)/liberty_guard.py --model $< --flat $(VIEW_WORK)/flat_$*.txt \
+		--model-timing $(VIEW_WORK)/model_raw_$*.txt --out $@
+
 # Timing model with the outline's area and the leakage of its corner
-$(VIEWS)/misima_sync_%.lib: $(VIEW_WORK)/timing_model_%.lib $(VIEW_WORK)/leakage_%.txt $(BUILD)/final.def \
+$(VIEWS)/misima_sync_%.lib: $(VIEW_WORK)/$(VIEW_MODEL)_%.lib $(VIEW_WORK)/leakage_%.txt $(BUILD)/final.def \
 		$(SCRIPTS)/block_liberty.py $(SCRIPTS)/liberty.py
 	$(PYTHON) $(SCRIPTS)/block_liberty.py --corner $* --model $< --def $(BUILD)/final.def \
 		--leakage $(VIEW_WORK)/leakage_$*.txt --out $@
