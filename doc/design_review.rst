@@ -285,3 +285,188 @@ and what became of them follow.
      - no finding
      - As in release 1.1, the block must be reset after test, and the first reset edge clears both registers.
      - the testbench's reset checks
+
+Findings of the review of the 1.0 GHz grade
+===========================================
+
+The grade's limits, plan and work order were reviewed first, by one reviewer, and its findings G1 to G4 were
+taken into the work before the layout began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The locked pending row ``*`` could be read as a key without a colon, so that a row of the grade such as
+       ``misima_sync_1ghz:slack:setup/func/SS`` would fail the lock check.
+     - refuted
+     - None needed. With the locked row ``*``, any project row passes the lock check, so the row stays ``*``.
+     - sign-off's ``lock`` check of each configuration (``LOCK PASS``, 0 rows not on the locked list)
+   * - G2
+     - An SLVT set named by unit (the loop and the multiplier) misses the worst path of the design before its
+       recovery at 900 MHz, from the decode register into the forwarding select, which misses at 1.0 ns, and the
+       recovery's loop trace would not hold it either.
+     - serious
+     - SLVT is chosen by slack: every endpoint that misses at 1.0 ns on the routed design before its recovery is a
+       candidate with its cone, counted against 35% of the cells (specification, Speed grade 1.0 GHz, Vt plan).
+     - ``make -C flow -f grade_1ghz.mk vt_plan``: 390 endpoints miss, 3,420 cells on a missing path (7.2%); the
+       Vt mix check on the grade's final netlist
+   * - G3
+     - With the period a variable of the shared constraints, the hand-off writer copies it as written, so the
+       grade's handed-off ``func_ss.sdc`` either fails on an unset variable or keeps 1,111 ps, and the view check,
+       timed in make's environment, does not see it.
+     - serious
+     - The hand-off writer resolves the period into ``create_clock``, and the view check reads each handed-off file
+       in a session with no environment and holds its period to the limits of its grade.
+     - ``check_sdc`` of the grade's views; the planted fault ``sdc_period_kept`` of the grade's sign-off, which puts
+       1,111 ps back into the grade's ``func_ss.sdc``, and ``check_sdc_period_fault``
+   * - G4
+     - The floorplan check holds the starting utilization within 1.5 points of 54%, which leaves about 2.9% of
+       cell area, so a synthesis at 1.0 ns that grows the netlist more fails the grade's check in CI.
+     - minor
+     - The grade's starting utilization is derived from its own netlist on the fixed outline (54.7%), and its
+       floorplan check holds that figure within 1.5 points.
+     - the floorplan check of the grade (54.7%) and ``check-settings-fault``, which reads the grade's design with
+       release 1.1's settings and fails
+
+The grade's plan (specification, Speed grade 1.0 GHz) was then reviewed against its budgets, from the specification,
+the interface page and the grade's limits alone. Its findings are F1 to F12. Delays below come from the budget script on run 15's database at
+1.0 ns (``make -C flow -f grade_1ghz.mk budget``), and sign-off figures from the grade's sign-off timing run on its
+routed design, which passed every item of ``slack`` (36), ``clocks`` (10), ``electrical`` (13) and ``sdc`` (20)
+with +4.7 ps of setup slack at SS and +14.6 ps of hold slack at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The write leg is the worst path (-44.5 ps, 201 of the 390 missing endpoints) and has no budget. Read as the
+       loop's worst path with the write multiplexer (71.3 ps) and the entry's setup (48.1 ps) in its tail, it would
+       keep +26.2 ps, so 70.7 ps are unexplained. The scalar register writes (18 endpoints, -21.3 ps) have neither
+       a budget nor an LVT trial.
+     - serious
+     - The write leg starts at another operand register (V2's a operand, bit 87). It takes 8.3 ps more clock to
+       output and 50.5 ps more fan-out than the loop's start and 1.6 ps more in the adder and select, and its entry,
+       clocked early through its own gate, makes the clock cost 10.2 ps more, 70.6 ps in all. The budget script
+       splits each clock at its gate, and the plan has budget tables for the write leg and the scalar writes, with
+       their LVT trials (176.3 and 124.6 ps). The recovery holds 14 of the write leg's 15 logic cells with the
+       loop, all but the write multiplexer.
+     - the budget run, which stops unless each path's stages, clock and uncertainty leave its slack within 1 ps and
+       the split clocks give its clock term within 0.2 ps; setup at SS in the grade's sign-off timing run
+   * - F2
+     - Hold at FF and in shift is not planned. Scan links between flops on different gated branches could be left
+       unrepaired if repair runs only in ``func``, SLVT added for setup can break short paths, the inputs have a
+       minimum delay of 0, and ``scan_en`` is never timed.
+     - moderate
+     - The plan states the hold repair at FF: 15 ps in the hold stage, 10 ps in the ECO stage, 5 ps kept by the
+       recovery. The functional timing keeps the hold checks at the scan inputs, so the repair covers the chains'
+       links, and the inputs' hold is checked with the rest. The grade's final netlist has no SLVT cell.
+       ``scan_en`` is a constant in both modes and has no timing path. Its slew is repaired with the case analysis
+       lifted (P2).
+     - the grade's sign-off timing run: hold +14.6 ps at FF in ``func`` and in ``shift``, both on the scan link
+       from ``u_operand_net.g_vector[5].operand[17]`` to ``g_vector[4].operand[28]``, and ``electrical``; the scan
+       shift simulation of the grade's final netlist through all eight chains
+   * - F3
+     - The floor of 200 MS/s has no margin, since one freeze gives 20.001 cycles a vector, and ``period_ns`` could
+       be the shift clock's (20 MS/s).
+     - no finding
+     - None needed. Twenty cycles a vector is a ceiling, and the workload kernel takes 12.1 cycles a vector with
+       no conflict freeze over its steady window (1,036.6 to 13,084.2 ns), 330.6 MS/s at 1.0 ns. Sign-off takes
+       ``period_ns`` from the first clock entry of the limits, which is that of ``func``. The plan now says both.
+     - ``bench_cycles_per_vector`` of run 15 (12.1); ``period_ns`` of 1.0 in the grade's sign-off timing run
+   * - F4
+     - The 256 x 64 macro's power key lacks the 7 of the other two, so its 2.778 mW would match nothing, and no IR
+       figure is given for 1.0 GHz.
+     - no finding
+     - None needed. The kit's 256 x 64 SRAM is ``fakeram_256x64``, as the design's macro list names it, so the
+       key matches.
+     - the IR check of the grade's sign-off, which has not run yet
+   * - F5
+     - The 40 ps clock allowance leaves out OCV on the latency that two clocks do not share, for example
+       29.7 + 0.05 x (125.5 + 95.8) = 40.8 ps, and the program memory address already sits at 40.0 ps.
+     - minor
+     - The clock gets 45 ps and the reserve 45 ps, so a path between registers keeps 880 ps. On run 15's tree 99%
+       of the 11,478 register and SRAM endpoints lose under 41.2 ps on their worst paths, none within 100 ps of
+       failing loses more than 40.7 ps, and the largest, 45.2 ps, falls on scan inputs with over 770 ps of slack.
+     - the clock penalty of the budget run; the grade's tree at SS (28.3 ps of skew); setup at SS in the grade's
+       sign-off timing run, with OCV on its own tree
+   * - F6
+     - The SRAM derate is applied to the access and not to the setup (the address would miss by 10.7 ps, not
+       5.7). The program memory read is said to need SLVT without an SLVT trial. 10% is small against the tree's
+       SS to TT ratio of 1.37. The SRAM clock offsets are given at SS only.
+     - minor
+     - The plan says that the constraints derate the access alone, and the budget takes the setup derated to
+       55 ps: the address misses by 10.7 ps and comes to 705.6 ps at LVT, the scratchpad enable keeps 84.8 ps. With
+       its 18 cells at SLVT the program memory read comes to 772.1 ps. The 10% stays the constraints' allowance,
+       and the SRAM figures stay estimates, since the kit has typical views only. The grade's SRAM clock offsets
+       are given at SS and FF.
+     - the derated and SLVT trials of the budget run; the grade's clock tree report (SRAM pins 1.9 to 4.4 ps ahead
+       of the mean at FF); hold at FF in the grade's sign-off timing run
+   * - F7
+     - ``rst_n`` through engineering change 1's gates uses 581 - 173.1 = 407.9 ps, not the 376.8 ps of the table,
+       and "about 62 ps" at 1.0 GHz is a subtraction. The port figures keep no reserve, the plan says that the
+       insertion delay costs them nothing, and the interface page still gives 900 MHz and 0.58 ns for
+       ``rpt_ready``.
+     - minor
+     - The port table gives each path's clock term (29.2 to 40.8 ps, OCV on both latencies and the offset from the
+       mean), which its used figure always held, and ports keep the 45 ps reserve (``rpt_ready`` has 14.4 ps beyond
+       it). The database timed is release 1.1's, without the change's gates, so the script times ``rst_n`` to the
+       trigger register through R and the NOR3 (151.1 ps), and the plan quotes the change's 173.1 ps at 900 MHz
+       without carrying it to 1.0 GHz. The interface page is not changed yet.
+     - ``rst_n`` to the trigger register in the budget run; setup at SS in the grade's sign-off timing run, ports
+       included (output setup +110.9 ps); the interface page's grade figures are open
+   * - F8
+     - The clock-gate enables have no budget, and a gate captures its enable at its own clock input, ahead of its
+       registers, so 880 ps overstates what they have.
+     - minor
+     - The plan budgets an enable with its own clock penalty. The gates are clocked 70.9 to 172.1 ps into the
+       tree, so an enable loses 45.7 to 155.4 ps, and the worst, that of the multiplier operands' gate, keeps
+       53.9 ps.
+     - the clock-gate enables of the budget run; setup at SS and hold at FF in the grade's sign-off timing run
+   * - F9
+     - 118.9 + 153.9 + 265.0 + 245.6 = 783.4, not 784.4, the lead over the adder is 19.2 to 20.2 ps, not 20.5,
+       and sharing the loop's tail the lane broadcast would keep about 2 ps, not 23.0. The path is 44.4 ps over
+       its 740 ps budget but not on the LVT list.
+     - minor
+     - In part. The sum is right, because the lane path's own clock to output is 119.9 ps, not the loop's
+       118.9 ps. The 20.5 ps compared arrival times, and the plan now compares delays, 784.4 against 803.6 ps, a
+       lead of 19.2 ps. The path has a tail of its own (245.6 ps of select and 103.0 ps of forwarding into a
+       multiplier operand) and is timed through all 674 cell outputs of the broadcast, so 23.0 ps is its slack.
+       It is now on the LVT list (574.7 ps at LVT).
+     - the lane broadcast path of the budget run
+   * - F10
+     - The Vt plan counts cells on paths under 0 ps while the budgets test 880 ps, so 7.2% is a lower bound, the
+       47,259 cells are not said to be the limit's count, and the grade's RVT share is not estimated.
+     - minor
+     - ``scripts/vt_plan.tcl`` counts cells as the Vt mix check does, so both of its figures use 47,259, and it
+       counts the paths under 50 ps: 2,534 endpoints and 14,208 cells (30.1%), within 35%. The plan calls 7.2% a
+       lower bound and notes that EX1 at LVT keeps 62.7 ps of slack while the budget still holds it to 880 ps. The
+       grade's final netlist has 85.8% RVT, 14.2% LVT and no SLVT of 48,397 cells.
+     - ``make -C flow -f grade_1ghz.mk vt_plan``; ``scripts/vt_mix.py`` on the grade's final netlist (PASS)
+   * - F11
+     - The spare reach of 18.1 + 1.3 um leaves 1.6 um for moving a cluster, which may move 4 um, so the check could
+       fail at 23.4 um (14.4 um in dense squares), and the plan does not say whether the grade keeps spares.
+     - minor
+     - No change to the rule, because the spare check measures the reach of every type on the placed and final
+       designs and fails above 21 um (12 um). The plan now says that the grade keeps the spare stage, with 826
+       spares.
+     - the spare check on the grade's final design: largest reach 19.01 um (``AO21x1``), 10.96 um in dense squares
+   * - F12
+     - Release 1.1 has two utilization figures, 5,260.9 um2 (54.4%) and 5,234.3 um2 (54.2%), which the band
+       cannot tell apart, and the padding is not counted.
+     - minor
+     - They belong to two netlists. The outline table's is the scan netlist frozen at RTL freeze, which sized the
+       outline, and the grade compares itself with release 1.1's own scan netlist as the floorplan check measures
+       it. The plan says so and gives the padded figure: one site beside each of 3,083 gates adds 45.0 um2, 55.0%
+       at the start.
+     - the floorplan check on release 1.1's and the grade's scan netlists (54.2% and 54.7%)

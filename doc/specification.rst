@@ -899,6 +899,348 @@ branch. The change's sign-off holds the rerouted nets to ten, and every other ne
 release 1.1's. The wires taken off N and the trigger register's output reach M5 and M6, and so do the branches
 that the router adds to R and the scan enable, so the change needs the masks of M2 to M6 and V1 to V5.
 
+Speed grade 1.0 GHz
+===================
+
+The 1.0 GHz grade is a faster part of the same block. It has release 1.2's function (release 1.1 with Engineering
+change 1), laid out anew and signed off at 1.0 GHz at SS (0.63 V, 100 C), with hold closed at FF. It replaces either
+release in the same site, with release 1.1's outline (152.28 x 101.52 um), pins, keep-out and abstract. The period
+is 1.0 ns in ``func`` and 10 ns in ``shift``, with 30 ps of setup and 8 ps of hold uncertainty, 5% OCV and the
+SRAMs' typical views derated by 10%. The port budgets keep their values in nanoseconds (400 ps on ``in_*``, 500 ps
+on ``rpt_*`` and ``rst_n``), which leaves the block 111 ps less behind each port. The SRAM power of the IR analysis
+is scaled to 1.0 GHz (1.667 mW for each 128 x 64 and 256 x 32 macro, 2.778 mW for the 256 x 64 one), and the IR drop
+must stay within 3%. RVT must be at least 30% and SLVT at most 35% of cells. The kernels must take at most 20
+cycles a vector, which at four lanes gives the grade's floor of 200 MS/s exactly. The floor is counted with the
+period of ``func``, the first clock of the grade's limits. The workload kernel takes 12.1 cycles a vector with no
+bank-conflict freeze (run 15), which gives 330.6 MS/s at 1.0 GHz.
+
+Build
+-----
+
+Both grades build from one source. The constraints read the period from ``CLOCK_PERIOD_PS``, which each
+configuration sets (1111 for releases 1.1 and 1.2, 1000 for this grade), and keep the port budgets in nanoseconds.
+The grade's build applies release 1.2's patches to a copy of the source and synthesizes it at 1.0 ns to RVT and LVT
+cells. Placement, repair and the leakage recovery may use LVT and SLVT. The recovery raises SLVT cells to LVT and
+then LVT cells to RVT, most slack first, and keeps 5 ps of setup slack at SS and 5 ps of hold slack at FF. It never
+raises the cells of the one-cycle loop, the clock tree or the ``scan_en`` drivers, as in release 1.1 (Vt and
+leakage). The grade keeps the spare stage, with 826 spares in 59 clusters placed as in release 1.1 (Spare cells).
+
+The grade's settings differ from release 1.1's in the starting utilization and in one site of placement padding
+beside the six- and seven-input AOI and OAI gates (``AOI322xp5``, ``OAI322xp33``, ``AOI222xp33``, ``OAI222xp33``).
+The grade's synthesis maps more of the register files' read multiplexers to these gates, and with release 1.1's
+settings one or two M4 gcells among them stayed one track over at global route. Because the outline is fixed, the
+starting utilization follows the grade's own scan netlist. Its 5,302.4 um2 of cells and 2,498.0 um2 of SRAM in the
+14,259.5 um2 free of the keep-out give 54.7%, against 54.2% for release 1.1's own scan netlist (5,234.3 um2 of
+cells). The floorplan check measures both figures the same way and holds the grade to 54.7% within 1.5 points. The
+54.4% of the outline table (Outline) belongs to the scan netlist frozen at RTL freeze, which sized the outline. The
+padding, one 0.054 um site to the right of each of the 3,083 such gates in the grade's scan netlist, adds 45.0 um2,
+so the grade starts at 55.0% with it.
+
+Timing budget
+-------------
+
+The grade builds its clock tree as release 1.1 does (Clock tree). In run 15 the 5,701 registers saw 215.8 to
+245.5 ps of insertion delay at SS, with a mean of 229.4 ps and 29.7 ps of skew, 3.0% of the new period. TT gave
+168.1 ps and 22.6 ps, FF 134.8 ps and 20.6 ps, and the SRAM clock pins were 0.8 to 9.3 ps ahead of the registers'
+mean at SS. The grade's own tree came out at 221.0 to 249.3 ps at SS, with a mean of 234.9 ps and 28.3 ps of skew,
+and with means of 171.5 ps at TT and 136.8 ps at FF and 18.0 and 18.1 ps of skew.
+
+With 5% OCV a path loses the skew between its two registers and also 5% of both clocks' latency below the point
+where they part, because the launch clock is taken late and the capture clock early and only the common trunk is
+credited back. On run 15's tree this clock penalty of each endpoint's worst setup path is 22.4 ps at the median and
+under 41.2 ps at 99% of the 11,478 register and SRAM endpoints. No endpoint within 100 ps of failing loses more than
+40.7 ps, and the largest penalty, 45.2 ps, falls on scan inputs that keep over 770 ps. Every budget therefore gives
+the clock 45 ps, about 30 ps of skew and 15 ps of OCV, and keeps a reserve of 45 ps for the recovery's 5 ps and for
+the differences between release 1.1's netlist and the grade's own. A path between two registers has
+1,000 - 30 - 45 - 45 = 880 ps for clock to output, logic and setup.
+
+The delays come from ``scripts/grade_budget.tcl`` on run 15's routed database before its leakage recovery, which
+release 1.2 changed by metal only, with the sign-off extractor's parasitics, at 1.0 ns at SS. The script splits the
+worst path of each kind into stages by the registers in each cell's cone and those that the cell reaches, and each
+clock at its clock gate. It stops unless the stages, clock and uncertainty of a path leave its slack within 1 ps. It
+times each failing path again with its RVT cells at LVT, or all of them at SLVT, as a trial on that path alone.
+
+One-cycle loop
+~~~~~~~~~~~~~~
+
+The worst loop path runs from V2's b operand register through the running sum of lane 1 (``vtriang``) into V1's a
+operand register, and the recovery left it as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay at 1.0 ns (ps)
+     - Budget (ps)
+   * - Operand register, clock to output, and fan-out
+     - 118.9 + 37.5
+     - 95 + 30
+   * - Saturating add or running sum, with saturation
+     - 560.8
+     - 540
+   * - Lane broadcast, beside the adder
+     - 265.0
+     - within 740 from the register to the result
+   * - Result select
+     - 86.4
+     - 75
+   * - Forwarding multiplexer
+     - 146.1
+     - 115
+   * - Setup of the operand register
+     - 17.7
+     - 25
+   * - Clock, uncertainty
+     - 20.8 + 30
+     - 45 + 30
+   * - Slack, reserve
+     - -18.2
+     - 45
+
+With its 11 RVT cells at LVT the path keeps 165.2 ps, and each stage is within its budget (89.8 + 24.2, 483.8, 63.6,
+105.3 and 17.2 ps). With all 20 cells at SLVT it keeps 318.8 ps. The loop needs LVT, not SLVT.
+
+The lane broadcast (``vlevel``, ``vrot``) is not in series with the adder. It selects a lane of the a operand by the
+amount field and meets the adder's term in the result select. Its worst path has 119.9 ps of clock to output,
+153.9 ps of fan-out, 265.0 ps of lane select and 245.6 ps of select, so it reaches the result 784.4 ps after its
+clock, 19.2 ps before the adder path's 803.6 ps. It keeps 23.0 ps. It shares the adder path's budget from the
+register to the result, 95 + 30 + 540 + 75 = 740 ps, against 784.4 ps as built and 574.7 ps with its 16 RVT cells at
+LVT, so it needs LVT as the loop does.
+
+The worst path into an operand register (-32.7 ps) starts at decode's subtract bit (``u_decode.v2_operation[3]``),
+which takes 90.5 ps to fan out to the adders. With its RVT cells at LVT it keeps 146.3 ps.
+
+Write leg
+~~~~~~~~~
+
+The worst path of the design (-44.5 ps, with 201 of the 390 missing endpoints behind it) is the loop's write leg,
+from an operand register through the adder and the result select into a register file entry. It is not the loop's
+worst path with another tail. It starts at bit 87 of V2's a operand register, whose output drives a buffer of
+88.0 ps, and it ends at an entry that its own clock gate clocks early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay at 1.0 ns (ps)
+     - Budget (ps)
+   * - Operand register, clock to output, and fan-out
+     - 127.2 + 88.0
+     - 95 + 30
+   * - Saturating add or running sum, with saturation
+     - 560.5
+     - 540
+   * - Result select
+     - 88.3
+     - 75
+   * - Write multiplexer
+     - 71.3
+     - 95
+   * - Setup of the entry
+     - 48.1
+     - 45
+   * - Clock, uncertainty
+     - 31.0 + 30
+     - 45 + 30
+   * - Slack, reserve
+     - -44.5
+     - 45
+
+The launch clock reaches the operand register at 228.8 ps, late (143.0 ps to the operand registers' gate, 37.5 ps
+through it and 48.3 ps after it). The capture clock reaches the entry at 188.7 ps, early (119.6 ps to the entry's
+gate, 30.0 ps through it and 39.1 ps after it). Less the 9.1 ps credited for the common trunk, the clock costs
+31.0 ps. Against the loop's worst path the write leg loses 58.8 ps at its start (8.3 ps of clock to output and
+50.5 ps of fan-out), 1.6 ps in the adder and the select, 10.2 ps of clock and 30.4 ps of setup, and it gains
+74.8 ps from the write multiplexer in place of the forwarding multiplexer. That is -18.2 - 26.2 = -44.4 ps, within
+rounding.
+
+With its 14 RVT cells at LVT the write leg keeps 176.3 ps (95.5 + 64.0, 419.6, 77.4, 71.7 and 34.4 ps), so it needs
+LVT. Its start stays 34.5 ps over budget, which the adder's 120.4 ps under budget covers. Fourteen of the 15 cells
+after its start register also lie on a path back to an operand register, so the recovery holds them with the loop.
+The write multiplexer does not, and the recovery may raise it as long as every endpoint keeps 5 ps.
+
+Scalar register writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scalar register writes (18 missing endpoints, worst -21.3 ps) run from a scalar operand register through the
+scalar ALU's adder chain and the write multiplexer into a register behind its own clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay at 1.0 ns (ps)
+     - Budget (ps)
+   * - Scalar operand register, clock to output
+     - 118.1
+     - 90
+   * - Scalar ALU
+     - 736.1
+     - 650
+   * - Write multiplexer
+     - 76.8
+     - 95
+   * - Setup of the register
+     - 39.1
+     - 45
+   * - Clock, uncertainty
+     - 21.1 + 30
+     - 45 + 30
+   * - Slack, reserve
+     - -21.3
+     - 45
+
+With its 9 RVT cells at LVT the path keeps 124.6 ps, and each stage is within its budget (88.8, 645.8, 60.4 and
+29.3 ps). The scalar writes need LVT.
+
+Complex multiplier
+~~~~~~~~~~~~~~~~~~
+
+The multiplier keeps its three stages, so its result is written three cycles after operand capture, inside the
+limit of five cycles from operand capture. A fourth stage would change the latency that programs see (Latencies),
+so each stage has a full period and no more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock to output, logic and setup at 1.0 ns (ps)
+     - Budget (ps)
+   * - EX1, partial products split at bit 8 of b, from the V3 operand registers
+     - 988.3
+     - 880
+   * - EX2, sum of the partial products and the rounding constant
+     - 967.3
+     - 880
+   * - EX3, saturation into the write and forwarding multiplexers
+     - 867.2
+     - 880
+
+EX1 misses by 43.0 ps and comes to 882.6 ps with its five RVT cells at LVT, 713.6 ps with all 21 cells at SLVT. At
+LVT it keeps 62.7 ps of slack on run 15's database, because its clock costs 24.7 ps of the 45 ps allowed, but the
+budget holds it to 880 ps. EX2 misses by 25.5 ps. Only two cells of its path are RVT, and LVT brings it to 929.8 ps,
+SLVT to 751.6 ps. Both stages need SLVT on part of their paths. EX3 fits as built, with 75.6 ps of slack.
+
+SRAM paths
+~~~~~~~~~~
+
+The SRAMs have typical views only, so the figures of this subsection are estimates. The constraints derate the
+macros' access by 10%, from 218 ps to 239.8 ps, and leave their setup and hold checks at the views' values. The
+10% is the constraints' allowance and not a model of the slow corner. The budget takes the 50 ps setup derated as
+well, to 55 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Delay at 1.0 ns (ps)
+     - Budget (ps)
+   * - Program memory read in FE2, into the predecode beside the bundle register
+     - 239.8 + 695.9 + 26.4
+     - 880
+   * - Scratchpad read in EX2, forwarded into an operand register
+     - 239.8 + 486.0 + 44.6
+     - 880
+   * - Program memory address in FE1, from S1's operand register through the branch
+     - 87.6 + 798.1 + 55.0
+     - 880
+
+The program memory read misses by 11.3 ps. It comes to 889.3 ps with its six RVT cells at LVT and to 772.1 ps with
+all 18 cells at SLVT, so it needs SLVT on part of its path. With the derated setup the address misses by 10.7 ps
+(5.7 ps with the views' setup), and it comes to 705.6 ps at LVT. The scratchpad fits as built, with 172.3 ps of
+slack on its read and 84.8 ps on its enable (125.1 + 672.2 + 55.0 ps from a scalar operand register). On the
+grade's own tree the SRAM clock pins are between 4.8 ps ahead of the registers' mean and 2.9 ps behind it at SS, and
+1.9 to 4.4 ps ahead of it at FF, where the hold repair meets the views' 50 ps of input hold.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A clock gate captures its enable at its own clock input, which lies 70.9 to 172.1 ps into the tree at SS, ahead of
+its registers. An enable path therefore loses its launch register's latency less the gate's, 45.7 to 155.4 ps, in
+place of the 45 ps of a path between registers. Its budget is 1,000 - 30 - 45 ps less that clock penalty, for clock
+to output, logic and the gate's setup. The worst enable is that of the multiplier operands' gate
+(``u_operand_net.g_vector_gate[2]``), from a scalar operand register through 11 cells. Its gate is clocked at
+103.4 ps, and the clock costs 122.9 ps, so it has 1,000 - 30 - 45 - 122.9 = 802.1 ps against 125.1 + 576.0 + 92.3 =
+793.4 ps used, and keeps 53.9 ps.
+
+Ports and reset
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival (Misima-SYNC interface, Timing at the ports). An input uses its
+delay to the register, the setup and a clock term, and an output a clock term and its delay to the pin. The clock
+term is the offset of the path's register from the register nearest the mean, together with 5% OCV on the insertion
+delay of both. It comes to 29.2 to 40.8 ps on the paths below and is counted in their figures. A port path keeps the
+same 45 ps reserve as a path between registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget inside the block (ps)
+     - Used at 1.0 ns, with its clock term (ps)
+   * - ``in_valid``, ``in_first``, ``in_data`` in, ``in_ready`` out
+     - 1,000 - 400 - 30 = 570
+     - 383.4 (36.8) in, 250.3 (31.2) out
+   * - ``rpt_ready`` in
+     - 1,000 - 500 - 30 = 470
+     - 410.6 (39.9)
+   * - ``rst_n`` in
+     - 1,000 - 500 - 30 = 470
+     - 376.8 (36.8)
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_trigger`` out
+     - 1,000 - 500 - 30 = 470
+     - 323.4 (29.2)
+
+``rpt_ready`` is the tightest, with 59.4 ps to spare, 14.4 ps beyond the reserve, and reaches 70 registers, the
+report register among them. Release 1.1's recovery, timed at 900 MHz, slowed that path by 73.3 ps, and on the
+recovered database it misses by 13.9 ps at 1.0 ns. The grade's recovery times at 1.0 ns and keeps its 5 ps margin
+there.
+
+``rst_n`` reaches four registers directly: those of ``in_ready``, ``rpt_valid`` and ``rpt_trigger`` and the internal
+reset register. Release 1.2 adds its held register as a fifth (Engineering change 1). The database timed here is
+release 1.1's and lacks the change's gates. On it the path from ``rst_n`` to the trigger register, through R and the
+NOR3, uses 318.9 ps and keeps 151.1 ps. Through the change's gates, release 1.2's sign-off at 900 MHz gave that
+endpoint 173.1 ps, against release 1.1's 225.3 ps (run 15). The grade synthesizes the change from the patched
+source, so the figure of this path comes from the grade's own sign-off and not from this budget. The internal reset
+register reaches 432 registers, seven cells deep on its worst path, which takes 105.4 + 553.5 + 40.1 = 699.0 ps of
+the 880 ps.
+
+Hold and scan shift
+~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at FF in ``func`` with a 15 ps margin in the hold stage and 10 ps in the ECO stage, and the recovery
+keeps 5 ps. The functional timing keeps the hold checks at the flops' scan inputs, so the repair covers the links
+of the scan chains as well, which see the same clock tree in shift. The inputs have a minimum delay of 0 ns from the
+mean clock arrival, and their hold is checked at FF with the rest. ``scan_en`` is a constant in both modes, so it
+has no timing path of its own. Its slew and load are repaired with its case analysis lifted (Misima-SYNC design
+review, P2).
+
+Vt plan
+-------
+
+Timed at 1.0 ns, run 15's database before its leakage recovery misses setup at 390 endpoints, with -44.5 ps of WNS
+and -4,836.8 ps of TNS (the Vt plan run on run 15's database, ``make -C flow -f grade_1ghz.mk vt_plan``). They are
+the write data of the three vector register files (201 endpoints, worst -44.5 ps), the multiplier's stage registers
+(115, -43.0 ps), operand registers (53, -32.7 ps), scalar registers (18, -21.3 ps), the predecode register behind
+the program memory (-11.3 ps) and two of its address inputs (-5.7 ps).
+
+At 900 MHz the worst path before the recovery ran from the decode register into the forwarding select, on neither
+the loop nor the multiplier. At 1.0 ns the worst endpoints are the register files' write data and the multiplier's
+product registers, fed from the operand registers. The critical paths move with the period, so SLVT is chosen by
+slack and not by unit. The shares below count cells as the Vt mix check counts them for the limit, every standard
+cell but taps, fill and decaps, 47,259 in all. The cone of the missing endpoints holds 20,658 cells (43.7%), over
+the cap if all went SLVT. The cells on a missing path number 3,420 (7.2%), within the cap. That share is a lower
+bound, because a path that passes with little slack is a candidate too. Under 50 ps of slack there are 2,534
+endpoints, and the 14,208 cells on their paths are 30.1%, still within the cap. At TT the cells leak
+15.864 uW by the Liberty states' average as built, 53.4 uW with the missing paths' cells at SLVT and 203 uW with the
+whole cone.
+
+The trials above point the same way. Against their budgets, LVT brings the loop, its write leg, the lane broadcast,
+the scalar writes and the program memory address within budget, while EX1, EX2 and the program memory read need
+SLVT on part of their paths, all among the cells on a missing path. Release 1.1 ended at 91.5% RVT (run 15), far
+above the 30% floor. The grade's own final netlist has no SLVT cell and holds 85.8% RVT and 14.2% LVT of its
+48,397 cells.
+
 Corner cases
 ============
 

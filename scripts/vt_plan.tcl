@@ -61,13 +61,41 @@ foreach cell [get_fanin -to $pins -only_cells -trace_arcs timing] {
     }
 }
 
-# Count the design's cells, fill, taps and SRAMs aside
+# Count the design's cells as the Vt mix check counts them: every standard cell but taps, fill and decaps
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
         incr total
     }
 }
+
+# Count the endpoints and cells within the budget's 50 ps reserve, a wider set than the missing paths
+set reserve 50.0
+set near_endpoints 0
+foreach group [list [all_registers -data_pins] [all_outputs]] {
+    foreach pin $group {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $reserve} {
+            incr near_endpoints
+        }
+    }
+}
+set near_cells 0
+foreach cell [get_cells *] {
+    set library_cell [get_property $cell liberty_cell]
+    if {$library_cell in {"" NULL} || [get_property $library_cell is_sequential] || [string match fakeram* [get_property $cell ref_name]]} {
+        continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $reserve} {
+            incr near_cells
+            break
+        }
+    }
+}
+puts "vt_plan: $near_endpoints endpoints and $near_cells cells under $reserve ps of slack"
 
 # Write the endpoints, the cells of each set and a summary
 set file [open $::env(CANDIDATES) w]
@@ -83,6 +111,8 @@ puts $report [format "setup WNS %.1f ps, TNS %.1f ps, %d endpoints miss" [worst_
 puts $report [format "cells %d; in the cones of the missing endpoints %d (%.1f%%); on a missing path %d (%.1f%%)" \
     $total [dict size $cone] [expr {100.0 * [dict size $cone] / $total}] [dict size $on_path] \
     [expr {100.0 * [dict size $on_path] / $total}]]
+puts $report [format "under %.0f ps of slack: %d endpoints, %d cells on their paths (%.1f%%)" $reserve $near_endpoints \
+    $near_cells [expr {100.0 * $near_cells / $total}]]
 puts $report "\nmissing endpoints by unit: count, worst slack in ps"
 dict for {unit slacks} $units {
     puts $report [format "  %-24s %6d %8.1f" $unit [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
