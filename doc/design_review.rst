@@ -422,9 +422,11 @@ with +4.7 ps of setup slack at SS and +14.6 ps of hold slack at FF.
        mean), which its used figure always held, and ports keep the 45 ps reserve (``rpt_ready`` has 14.4 ps beyond
        it). The database timed is release 1.1's, without the change's gates, so the script times ``rst_n`` to the
        trigger register through R and the NOR3 (151.1 ps), and the plan quotes the change's 173.1 ps at 900 MHz
-       without carrying it to 1.0 GHz. The interface page is not changed yet.
+       without carrying it to 1.0 GHz. The interface page gives the grade's period and the time left inside
+       behind ``rpt_ready`` and the west ports (about 0.47 and 0.57 ns), and the integration notes compare the
+       grades (Speed grades).
      - ``rst_n`` to the trigger register in the budget run; setup at SS in the grade's sign-off timing run, ports
-       included (output setup +110.9 ps); the interface page's grade figures are open
+       included (output setup +110.9 ps); the interface page and the integration notes' Speed grades section
    * - F8
      - The clock-gate enables have no budget, and a gate captures its enable at its own clock input, ahead of its
        registers, so 880 ps overstates what they have.

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      - south, middle, M5
-     - clock, 900 MHz in function, 100 MHz in scan shift
+     - clock, 900 MHz in function (1.0 GHz in the 1.0 GHz grade), 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -109,6 +109,11 @@ Timing at the ports
 Delays count from the mean clock arrival at the registers. Every port is driven by ``BUFx4_ASAP7_75t_R`` and
 loaded with 4 fF. ``rpt_ready`` reaches the report register's load enable through a few gates placed at the east
 pins, so about 0.58 ns of the period is left for it inside the block.
+
+The 1.0 GHz grade (specification, Speed grade 1.0 GHz) has the same ports, pins and budgets in ns; only ``scan_*``
+in ``func``, at 40% of the period, have 0.4 ns instead of 0.444 ns. The shorter period comes out of the block's
+side: about 1.0 - 0.5 - 0.03 = 0.47 ns is left inside for ``rpt_ready`` and ``rst_n``, and about 0.57 ns behind
+the west inputs and in front of ``in_ready``. Every cycle seen at the ports is the same in both grades.
 
 Handshakes
 ==========
