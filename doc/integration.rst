@@ -3,7 +3,7 @@ Misima-SYNC integration notes
 =============================
 
 ``misima_sync`` is the packet-detection and coarse-timing processor of one receive chain of the modem. It is
-hardened as one flat ASAP7 macro that runs at 900 MHz at the SS corner, takes samples and configuration packets on
+hardened as one flat ASAP7 macro that runs at 900 MHz at the SS corner, and in a 1.0 GHz grade (Speed grades), takes samples and configuration packets on
 a 64-bit stream on its west edge, and sends detection reports and a start-of-packet trigger on its east edge. The
 chip has two copies, one for each receive chain, and they share nothing. Each copy has its own clock, reset,
 streams, scan ports, supply straps and monitor keep-out, so you can clock, reset and test each one alone.
@@ -668,6 +668,76 @@ directions.
 The held register is on scan chain 1, right behind the trigger register. The chains are now 706, 706 and six of
 705 flops long (chains 0 and 1 at 706), and chain 1 no longer inverts. The test program must take the new length
 and polarity of chain 1.
+
+Speed grades
+============
+
+The block comes in two speed grades of one function: release 1.2 at 900 MHz and the 1.0 GHz grade (specification,
+Speed grade 1.0 GHz), which is release 1.2's function laid out anew and signed off at 1.0 GHz at SS. Both grades
+share one site: the grade has release 1.1's outline, pins, pin order, layers, monitor keep-out and power straps,
+and its abstract is checked against release 1.1's for size, pins, their order and shapes (the obstructions may
+differ). The chip can place either grade in the same site without a change to its floorplan or grid. What differs
+for the chip is below; every other section of these notes holds for both, with the grade's own hand-off set
+(``build/grade_1ghz/views``) in place of release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2, 900 MHz
+     - 1.0 GHz grade
+   * - Period of ``clk`` in function, at SS
+     - 1,111 ps
+     - 1,000 ps
+   * - Period in scan shift
+     - 10 ns
+     - 10 ns
+   * - Setup and hold uncertainty, OCV
+     - 30 ps and 8 ps, 5%
+     - 30 ps and 8 ps, 5%
+   * - Port budgets outside the block
+     - 400 ps west, 500 ps east and ``rst_n``, 444.4 ps (40%) on ``scan_*``
+     - 400 ps west, 500 ps east and ``rst_n``, 400 ps (40%) on ``scan_*``
+   * - Left inside the block behind ``rpt_ready``
+     - about 581 ps
+     - about 470 ps
+   * - Clock tree at SS: mean insertion, skew
+     - @CTS_REL@
+     - @CTS_GRADE@
+   * - Power at TT on the workload
+     - @PWR_REL@
+     - @PWR_GRADE@
+   * - Static IR drop at TT, ``VDD`` and ``VSS``
+     - @IR_REL@
+     - @IR_GRADE@
+   * - Cell leakage at TT after the recovery, Liberty states' average (timer)
+     - @LEAK_REL@
+     - @LEAK_GRADE@
+   * - Vt mix of the cells (RVT, LVT, SLVT)
+     - @VT_REL@
+     - @VT_GRADE@
+   * - Scan chains
+     - @CHAIN_REL@
+     - @CHAIN_GRADE@
+
+The port budgets stay in nanoseconds because the neighbours' delays do not shrink with the block's clock. The
+shorter period therefore comes out of the block's side of each port, as the interface description says, and the
+chip's side of every port is the same in both grades. The grade's handed-off constraints hold its own period and
+its own clock arrivals; take them and the Liberty views of the grade, not release 1.2's, when the chip times the
+grade. Balance ``clk`` to the grade's insertion delay below, since its tree is not release 1.2's.
+
+@CTS_TABLE@
+
+Standby costs little more. The grade has more LVT cells, so its cells leak @LEAK_DELTA@ at TT, and the
+SRAM macros' 773.4 uW, the same in both grades, dominate the block's leakage either way. At SS the cells leak
+@LEAK_SS@. Power on the workload rises with the clock and with the SRAM power scaled to 1.0 GHz (1.667 mW for each
+128 x 64 and 256 x 32 macro, 2.778 mW for the 256 x 64 one), and the IR drop inside the block rises with it, which
+leaves the chip's grid @IR_LEFT@ of the 3% instead of 1.38%. The same estimates as for release 1.2 apply (Estimates).
+
+The grade has its own spare cells, placed by the same plan as release 1.1's, and its own spare list. A metal-only
+change to the grade is made on the grade's database, as Engineering changes describes for release 1.1.
+
+The figures of the grade come from run 17, the release run of release 1.3, and those of release 1.2 from run 15.
 
 Estimates
 =========
