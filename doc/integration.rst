@@ -3,10 +3,11 @@ Misima-SYNC integration notes
 =============================
 
 ``misima_sync`` is the packet-detection and coarse-timing processor of one receive chain of the modem. It is
-hardened as one flat ASAP7 macro that runs at 900 MHz at the SS corner, and in a 1.0 GHz grade (Speed grades), takes samples and configuration packets on
-a 64-bit stream on its west edge, and sends detection reports and a start-of-packet trigger on its east edge. The
-chip has two copies, one for each receive chain, and they share nothing. Each copy has its own clock, reset,
-streams, scan ports, supply straps and monitor keep-out, so you can clock, reset and test each one alone.
+hardened as one flat ASAP7 macro that runs at 900 MHz at the SS corner, or at 1.0 GHz in its faster grade (Speed
+grades). It takes samples and configuration packets on a 64-bit stream on its west edge, and sends detection reports
+and a start-of-packet trigger on its east edge. The chip has two copies, one for each receive chain, and they share
+nothing. Each copy has its own clock, reset, streams, scan ports, supply straps and monitor keep-out, so you can
+clock, reset and test each one alone.
 
 What is seen at the ports is specified in the interface description (Misima-SYNC interface), and the function
 behind them in the Misima-SYNC specification. Every figure that comes from the layout is taken from run 14, the
@@ -702,23 +703,23 @@ for the chip is below; every other section of these notes holds for both, with t
      - about 581 ps
      - about 470 ps
    * - Clock tree at SS: mean insertion, skew
-     - @CTS_REL@
-     - @CTS_GRADE@
+     - 229.4 ps, 29.7 ps
+     - 234.9 ps, 28.3 ps
    * - Power at TT on the workload
-     - @PWR_REL@
-     - @PWR_GRADE@
+     - 33.4 mW, 25.4 mW of it in the SRAMs
+     - 36.8 mW, with the SRAM power scaled to 1.0 GHz
    * - Static IR drop at TT, ``VDD`` and ``VSS``
-     - @IR_REL@
-     - @IR_GRADE@
+     - 1.62% and 1.24%
+     - 1.79% and 1.38%
    * - Cell leakage at TT after the recovery, Liberty states' average (timer)
-     - @LEAK_REL@
-     - @LEAK_GRADE@
+     - 12.10 uW (9.50 uW)
+     - 12.87 uW (10.00 uW)
    * - Vt mix of the cells (RVT, LVT, SLVT)
-     - @VT_REL@
-     - @VT_GRADE@
+     - 91.5%, 8.5%, 0% of 47,259
+     - 85.8%, 14.2%, 0% of 48,397
    * - Scan chains
-     - @CHAIN_REL@
-     - @CHAIN_GRADE@
+     - 706, 706 and six of 705 flops; chains 0 and 1 upright
+     - 706, 706 and six of 705 flops; chains 0 and 1 upright
 
 The port budgets stay in nanoseconds because the neighbours' delays do not shrink with the block's clock. The
 shorter period therefore comes out of the block's side of each port, as the interface description says, and the
@@ -726,18 +727,47 @@ chip's side of every port is the same in both grades. The grade's handed-off con
 its own clock arrivals; take them and the Liberty views of the grade, not release 1.2's, when the chip times the
 grade. Balance ``clk`` to the grade's insertion delay below, since its tree is not release 1.2's.
 
-@CTS_TABLE@
+.. list-table::
+   :header-rows: 1
 
-Standby costs little more. The grade has more LVT cells, so its cells leak @LEAK_DELTA@ at TT, and the
-SRAM macros' 773.4 uW, the same in both grades, dominate the block's leakage either way. At SS the cells leak
-@LEAK_SS@. Power on the workload rises with the clock and with the SRAM power scaled to 1.0 GHz (1.667 mW for each
-128 x 64 and 256 x 32 macro, 2.778 mW for the 256 x 64 one), and the IR drop inside the block rises with it, which
-leaves the chip's grid @IR_LEFT@ of the 3% instead of 1.38%. The same estimates as for release 1.2 apply (Estimates).
+   * - Corner
+     - Mean insertion delay (ps)
+     - Range over the registers (ps)
+     - Skew (ps)
+     - SRAM clock pins from the mean (ps)
+   * - SS
+     - 234.9
+     - 221.0 to 249.3
+     - 28.3
+     - -4.8 to +2.9
+   * - TT
+     - 171.5
+     - 161.6 to 179.7
+     - 18.0
+     - -4.4 to -0.1
+   * - FF
+     - 136.8
+     - 126.7 to 144.8
+     - 18.1
+     - -4.4 to -1.9
 
-The grade has its own spare cells, placed by the same plan as release 1.1's, and its own spare list. A metal-only
-change to the grade is made on the grade's database, as Engineering changes describes for release 1.1.
+The grade's tree reaches the same 5,701 registers (5,642 on the chains and 59 spare flops) and the six SRAM clock
+pins. The figures come from ``scripts/clock_skew.tcl`` on the grade's routed design after the leakage recovery, as
+for release 1.1.
 
-The figures of the grade come from run 17, the release run of release 1.3, and those of release 1.2 from run 15.
+Standby costs little more. The grade has more LVT cells, so its cells leak 0.77 uW more at TT (12.87 against
+12.10 uW by the Liberty states' average), and the SRAM macros' 773.4 uW, the same in both grades, dominate the
+block's leakage either way. At SS the cells leak 141.9 uW against 135.2 uW. Power on the workload rises with the
+clock and with the SRAM power scaled to 1.0 GHz (1.667 mW for each 128 x 64 and 256 x 32 macro, 2.778 mW for the
+256 x 64 one), and the IR drop inside the block rises with it, which leaves the chip's grid 1.21% of the 3% instead
+of 1.38%. The same estimates as for release 1.2 apply (Estimates).
+
+The grade has its own 826 spare cells in 59 clusters, placed by the same plan as release 1.1's, and its own spare
+list. A metal-only change to the grade is made on the grade's database, as Engineering changes describes for
+release 1.1.
+
+The figures of the grade come from run 16, the grade built and signed off on the working checkout, and those of
+release 1.2 from run 15.
 
 Estimates
 =========
