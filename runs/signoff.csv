@@ -17,6 +17,24 @@ misima_sync,synth_cells,39937
 misima_sync,throughput_msps,297.55
 misima_sync,timed_endpoints,23682
 misima_sync,wire_length_um,321385
+misima_sync_1ghz,bench_conflict_freezes,0
+misima_sync_1ghz,bench_cycles_per_vector,12.1
+misima_sync_1ghz,bench_lanes,4
+misima_sync_1ghz,bench_steady_end_ns,11777
+misima_sync_1ghz,bench_steady_start_ns,933
+misima_sync_1ghz,cell_area_um2,5938.29
+misima_sync_1ghz,core_area_um2,15459.5
+misima_sync_1ghz,die_area_um2,15459.5
+misima_sync_1ghz,excepted_endpoints,0
+misima_sync_1ghz,exceptions,2
+misima_sync_1ghz,hold_slack_ns,0.014609
+misima_sync_1ghz,period_ns,1
+misima_sync_1ghz,power_mw,36.8017
+misima_sync_1ghz,setup_slack_ns,0.004743
+misima_sync_1ghz,synth_cells,41099
+misima_sync_1ghz,throughput_msps,330.579
+misima_sync_1ghz,timed_endpoints,23686
+misima_sync_1ghz,wire_length_um,326262
 misima_sync_eco1,bench_conflict_freezes,0
 misima_sync_eco1,bench_cycles_per_vector,12.1
 misima_sync_eco1,bench_lanes,4
