@@ -147,10 +147,10 @@ eco1-views: views eco1-layout
 eco1-drc-windows: eco1-layout
 	$(ECO1) check_drc_windows
 
-# The 1.0 GHz speed grade: release 1.2's patched source laid out anew at 1.0 ns
+# The 1.0 GHz speed grade: release 1.2's patched source laid out anew at 1.0 ns, and simulated at 1.0 ns
 GRADE := $(MAKE) -C flow -f grade_1ghz.mk
 GRADE_SIM := RTL_FILES=build/grade_1ghz/src/files.f SIM=build/grade_1ghz/sim \
-	SIM_FLAGS=+vectors=build/grade_1ghz/src/tests/vectors \
+	SIM_FLAGS="+vectors=build/grade_1ghz/src/tests/vectors +period_ns=1.0" \
 	BENCH_FILES="build/grade_1ghz/src/tb/misima_sync_tb.sv build/grade_1ghz/src/tb/core_monitor.sv"
 
 grade-source:
