@@ -391,7 +391,7 @@ with +4.7 ps of setup slack at SS and +14.6 ps of hold slack at FF.
      - None needed. The kit's 256 x 64 SRAM is ``fakeram_256x64``, as the design's macro list names it, so the
        key matches.
      - the IR check of the grade's sign-off, with the 2.778 mW on the 256 x 64 macro: 1.79% on ``VDD`` and 1.38% on
-       ``VSS`` in run 16, within 3%
+       ``VSS`` in runs 16 and 17, within 3%
    * - F5
      - The 40 ps clock allowance leaves out OCV on the latency that two clocks do not share, for example
        29.7 + 0.05 x (125.5 + 95.8) = 40.8 ps, and the program memory address already sits at 40.0 ps.

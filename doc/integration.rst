@@ -766,8 +766,8 @@ The grade has its own 826 spare cells in 59 clusters, placed by the same plan as
 list. A metal-only change to the grade is made on the grade's database, as Engineering changes describes for
 release 1.1.
 
-The figures of the grade come from run 16, the grade built and signed off on the working checkout, and those of
-release 1.2 from run 15.
+The figures of the grade come from run 17, the release run of release 1.3 at commit ``913dd03``, and those of
+release 1.2 from run 15, which run 17 rebuilt byte for byte.
 
 Estimates
 =========

@@ -203,6 +203,46 @@ and 9 of the 9 faults were caught, so none is missed:
 The script plants no fault in the trigger checks. Those were seen to fail on release 1.1's RTL and on the copy
 whose held register was left out of the reset, as described above.
 
+The 1.0 GHz grade
+=================
+
+The grade (specification, Speed grade 1.0 GHz) has release 1.2's function, so its source, testbench, model and
+vectors are release 1.2's: the patches of ``eco/`` applied to a copy under ``build/grade_1ghz/src`` (``make
+grade-source``), with the period and target of its design file set to 1.0 ns. The testbench is locked for the
+grade, so nothing in it changed. Its sign-off configuration runs the nine runs at 1.0 ns on the patched RTL and on
+the grade's synthesized and final netlists, with the same coverage and mutant checks. In run 17 every run passed,
+with 100% of lines and 98.6% of branches covered and 30 of 30 and 20 of 20 mutants caught, and the workload took
+12.1 cycles a vector (330.6 MS/s at 1.0 GHz). ``make grade-sim`` and ``make grade-fourstate`` run the nine runs with
+the core monitor in the two simulators at 1.0 ns; the four-state runs passed at that period, with the workload's
+steady state starting at 933.0 ns as in sign-off's bench. In run 17's build they ran at the bench's default 1.111
+ns, which the target passed on until commit ``8546f08``.
+
+The project's own checks run on the grade's files as on release 1.1's (floorplan and scan, clock skew at every
+corner, Vt mix, leakage, shift simulation through every chain, the four-state reset check, spares, DRC windows and
+the view checks), and the grade adds the checks below. Each runs its bad input on every build of the grade and
+fails the build unless the check fails with the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that made it fail
+   * - Starting utilization of the grade within its band (``scripts/check_floorplan.tcl``)
+     - the grade's placed design read with release 1.1's settings (``make -C flow -f grade_1ghz.mk
+       check-settings-fault``)
+   * - Period of each handed-off constraints file against its grade's limits, read in a session with no
+       environment (``scripts/check_sdc_period.py``)
+     - the grade's ``func_ss.sdc`` held to the 900 MHz limits (1,000 against 1,111 ps)
+   * - Abstract against a reference abstract: size, pins, their order and shapes (``scripts/check_abstract.py``)
+     - a copy of the grade's LEF with ``in_data[0]`` moved; a copy with ``in_data[0]`` moved behind ``in_data[10]``
+
+The Liberty guard (``scripts/liberty_guard.py``) is no check: it pads a constraint of the grade's timing models
+where the model reads a port better than the routed design, so that the timing view check, which failed on the
+unpadded models at ``rpt_ready``, passes. Thirteen bad inputs also stand as ``[[fault]]`` entries in the grade's
+sign-off configuration and are planted again on every whole run: eleven of release 1.1's on the grade's files,
+``rpt_valid`` left unreset in the grade's copy of the source among them, and two of the grade's own, a handed-off
+period kept at 1,111 ps and a moved pin against release 1.1's abstract. All 13 were caught in run 17.
+
 The project's own checks
 ========================
 
