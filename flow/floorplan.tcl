@@ -67,37 +67,73 @@ if {[llength $scratch] != 4 || [llength $program_low] != 1 || [llength $program_
     error "expected four scratchpad macros and one of each program macro, found [llength $macros] macros"
 }
 
-# Scratchpad banks along the north edge, each pair facing its channel
-set scratch_master [[ord::get_db] findMaster fakeram7_128x64]
-set scratch_width [expr {[$scratch_master getWidth] / double($dbu)}]
-set scratch_height [expr {[$scratch_master getHeight] / double($dbu)}]
-set bank_width [expr {2 * $scratch_width + $channel_width}]
-set scratch_y [expr {$height - $scratch_height}]
-foreach entry $scratch {
-    lassign $entry name inst
-    if {![regexp {bank[_]?(\d)} $name -> bank] || ![regexp {(low|high)} $name -> half]} {
-        error "cannot tell bank and half of scratchpad macro $name"
-    }
-    set x [expr {$bank * $bank_width}]
-    if {$half eq "low"} {
-        place $inst $x $scratch_y MY
-    } else {
-        place $inst [expr {$x + $scratch_width + $channel_width}] $scratch_y R0
-    }
+# Each macro on its site from the settings: lower-left corner in um and orientation
+if {[dict size $macro_sites] != [llength $macros]} {
+    error "the settings give [dict size $macro_sites] macro sites for [llength $macros] macros"
 }
-set bank_east [expr {2 * $bank_width}]
-if {$bank_east > $width - $keepout_width} {
-    error [format "the scratchpad banks end at %.2f um, past the keep-out at %.2f um" $bank_east [expr {$width - $keepout_width}]]
+foreach inst $macros {
+    set name [$inst getName]
+    if {![dict exists $macro_sites $name]} {
+        error "the settings give no site for macro $name"
+    }
+    lassign [dict get $macro_sites $name] x y orient
+    place $inst $x $y $orient
 }
 
-# Program memory pair in the south-west corner, face to face
-set program_inst [lindex $program_low 0 1]
-set program_width [expr {[[$program_inst getMaster] getWidth] / double($dbu)}]
-place $program_inst 0 0 MY
-set program_high_inst [lindex $program_high 0 1]
-place $program_high_inst [expr {$program_width + $channel_width}] 0 R0
-set program_east [expr {$program_width + $channel_width + [[$program_high_inst getMaster] getWidth] / double($dbu)}]
-set program_top [expr {[[$program_inst getMaster] getHeight] / double($dbu)}]
+# Macros along the north edge, flush with it, and along the south edge
+proc edge_macros {edge} {
+    set found {}
+    set die [[ord::get_db_block] getDieArea]
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        if {($edge eq "north" && [$box yMax] == [$die yMax]) || ($edge eq "south" && [$box yMin] == [$die yMin])
+            || ($edge eq "west" && [$box xMin] == [$die xMin]) || ($edge eq "east" && [$box xMax] == [$die xMax])} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+proc um_of {value} { expr {$value / double($::dbu)} }
+set north_macros [edge_macros north]
+if {[llength $north_macros] == 0} {
+    error "no macro is flush with the north edge"
+}
+set bank_east 0
+set scratch_y $height
+foreach inst $north_macros {
+    set bank_east [expr {max($bank_east, [um_of [[$inst getBBox] xMax]])}]
+    set scratch_y [expr {min($scratch_y, [um_of [[$inst getBBox] yMin]])}]
+}
+if {$bank_east > $width - $keepout_width} {
+    error [format "the north macros end at %.2f um, past the keep-out at %.2f um" $bank_east [expr {$width - $keepout_width}]]
+}
+
+# East end of the south macros in the west half, which the scan inputs must clear
+set program_east 0
+foreach inst [edge_macros south] {
+    if {[[$inst getBBox] xMin] < [um [expr {$width / 2}]]} {
+        set program_east [expr {max($program_east, [um_of [[$inst getBBox] xMax]])}]
+    }
+}
+
+# Free span of the west edge between the macros on it, less their halos
+set west_macros {}
+foreach inst [edge_macros west] {
+    lappend west_macros [list [um_of [[$inst getBBox] yMin]] [um_of [[$inst getBBox] yMax]]]
+}
+set west_spans {}
+set edge_from ""
+foreach span [lsort -real -index 0 $west_macros] {
+    lassign $span bottom top
+    lappend west_spans [list [expr {$edge_from eq "" ? 0.0 : $edge_from + $macro_halo}] [expr {$bottom - $macro_halo}]]
+    set edge_from $top
+}
+lappend west_spans [list [expr {$edge_from eq "" ? 0.0 : $edge_from + $macro_halo}] $height]
+set west_span [lindex [lsort -command {apply {{a b} {
+    set wide_a [expr {[lindex $a 1] - [lindex $a 0]}]
+    set wide_b [expr {[lindex $b 1] - [lindex $b 0]}]
+    expr {$wide_a < $wide_b ? 1 : ($wide_a > $wide_b ? -1 : 0)}
+}}} $west_spans] 0]
 
 # Block the keep-out for cells and for M1 to M7
 set keepout_x [expr {$width - $keepout_width}]
@@ -108,7 +144,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Block the sliver between the east bank and the keep-out
-create_blockage -region [list $bank_east $scratch_y $keepout_x $height]
+if {$bank_east < $keepout_x} {
+    create_blockage -region [list $bank_east $scratch_y $keepout_x $height]
+}
 
 # Trim rows out of the keep-out and the sliver, so that no rail runs there
 proc trim_rows {x0 y0 x1 y1} {
@@ -138,7 +176,9 @@ proc trim_rows {x0 y0 x1 y1} {
     }
 }
 trim_rows $keepout_x $keepout_y $width $height
-trim_rows $bank_east $scratch_y $keepout_x $height
+if {$bank_east < $keepout_x} {
+    trim_rows $bank_east $scratch_y $keepout_x $height
+}
 
 # Cut rows round the macros, drop short ones, and tap the rest
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -190,13 +230,11 @@ proc bus {name width} {
     return $bits
 }
 
-# West stream between the program memory and the scratchpad
-set west_from [expr {$program_top + $macro_halo}]
-set west_to [expr {$scratch_y - $macro_halo}]
-place_edge_pins [concat in_valid in_first in_ready [bus in_data 64]] west $west_from $west_to $pin_pitch
+# West stream in the widest free span of the west edge
+place_edge_pins [concat in_valid in_first in_ready [bus in_data 64]] west {*}$west_span $west_pin_pitch
 
 # East report stream below the keep-out
-place_edge_pins [concat rpt_valid rpt_trigger rpt_ready [bus rpt_data 64]] east $macro_halo [expr {$keepout_y - $macro_halo}] $pin_pitch
+place_edge_pins [concat rpt_valid rpt_trigger rpt_ready [bus rpt_data 64]] east $macro_halo [expr {$keepout_y - $macro_halo}] $east_pin_pitch
 
 # South test and clock pins
 set middle [expr {$width / 2}]

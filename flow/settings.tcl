@@ -23,12 +23,27 @@ set keepout_width 40.0
 set keepout_height 30.0
 set channel_width 18.4
 set macro_halo 2.0
+
+# Macro sites: lower-left corner in um and orientation. The scratchpad banks run along the north edge, each pair
+# facing its 18.4 um channel, and the program memory pair faces its channel in the south-west corner.
+set macro_sites {
+    u_scratchpad.u_bank0_low.u_macro  {0.0 79.92 MY}
+    u_scratchpad.u_bank0_high.u_macro {35.12 79.92 R0}
+    u_scratchpad.u_bank1_low.u_macro  {51.84 79.92 MY}
+    u_scratchpad.u_bank1_high.u_macro {86.96 79.92 R0}
+    u_fetch.u_program_low.u_macro     {0.0 0.0 MY}
+    u_fetch.u_program_high.u_macro    {35.12 0.0 R0}
+}
+# Channel width between two facing macros that the floorplan check holds, in um
+set channel_band {16.0 20.0}
 set row_min_width 14.0
 set tap_distance 25.0
 
 # Pins
 set pin_layers {west M4 east M4 south M5}
 set pin_pitch 0.48
+set west_pin_pitch 0.48
+set east_pin_pitch 0.48
 set south_pin_pitch 2.0
 
 # Power grid: layer width spacing pitch offset

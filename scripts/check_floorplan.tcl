@@ -210,7 +210,8 @@ dict for {bank halves} $banks {
     set low [dict get $halves low]
     set high [dict get $halves high]
     set channel [expr {[x0 $high] - [x1 $low]}]
-    check {$channel >= 16.0 && $channel <= 20.0} [format "bank %s halves face a %.2f um channel" $bank $channel]
+    check {$channel >= [lindex $channel_band 0] && $channel <= [lindex $channel_band 1]} \
+        [format "bank %s halves face a %.2f um channel" $bank $channel]
     set bank_east [expr {max($bank_east, [x1 $high])}]
 }
 check {[near [x0 [dict get $banks 0 low]] 0]} "bank 0 is flush with the west edge"
@@ -220,8 +221,28 @@ set program_high [lindex [macros_of fakeram7_256x32] 0]
 check {[$program_low getOrient] eq "MY" && [near [x0 $program_low] 0] && [near [y0 $program_low] 0]} \
     "program memory bits 63:0 is MY in the south-west corner"
 set channel [expr {[x0 $program_high] - [x1 $program_low]}]
-check {[$program_high getOrient] eq "R0" && [near [y0 $program_high] 0] && $channel >= 16.0 && $channel <= 20.0} \
+check {[$program_high getOrient] eq "R0" && [near [y0 $program_high] 0] && $channel >= [lindex $channel_band 0]
+    && $channel <= [lindex $channel_band 1]} \
     [format "program memory bits 95:64 is R0 and faces a %.2f um channel" $channel]
+
+# Every macro on the site that the settings plan for it
+set off_site 0
+foreach inst $macros {
+    set name [$inst getName]
+    if {![dict exists $macro_sites $name]} {
+        puts "  $name has no planned site"
+        incr off_site
+        continue
+    }
+    lassign [dict get $macro_sites $name] x y orient
+    if {![near [x0 $inst] $x] || ![near [y0 $inst] $y] || [$inst getOrient] ne $orient} {
+        puts [format "  %s is %s at %.3f %.3f, planned %s at %.3f %.3f" $name [$inst getOrient] [x0 $inst] [y0 $inst] \
+            $orient $x $y]
+        incr off_site
+    }
+}
+check {$off_site == 0 && [dict size $macro_sites] == [llength $macros]} \
+    "[llength $macros] macros on their planned sites ($off_site off)"
 
 foreach inst $macros {
     foreach other $macros {
@@ -300,6 +321,28 @@ foreach name $ports {
     }
 }
 check {$misplaced == 0} "[llength $ports] pins on their sides and layers ($misplaced misplaced)"
+
+# No west or east pin beside a macro on its edge, within the macro's halo
+set blocked_pins 0
+foreach name $ports {
+    set place [pin_place $name]
+    if {$place eq ""} {
+        continue
+    }
+    lassign $place layer x y
+    set side [side_of $x $y]
+    if {$side ni {west east}} {
+        continue
+    }
+    foreach inst $macros {
+        set on_edge [expr {$side eq "west" ? [near [x0 $inst] 0] : [near [x1 $inst] $width]}]
+        if {$on_edge && $y > [y0 $inst] - $macro_halo && $y < [y1 $inst] + $macro_halo} {
+            puts "  $name lies beside [$inst getName] on the $side edge"
+            incr blocked_pins
+        }
+    }
+}
+check {$blocked_pins == 0} "no west or east pin lies beside a macro on its edge ($blocked_pins do)"
 foreach {bus along} {in_data 2 rpt_data 2 scan_in 1 scan_out 1} {
     set positions {}
     for {set bit 0} {[pin_place "$bus\[$bit\]"] ne ""} {incr bit} {
