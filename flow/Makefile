@@ -134,8 +134,10 @@ check: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl
 	START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/7_detail.def $(call openroad,$(ROOT)/scripts/check_floorplan.tcl)
 
 # Spare cells against the floorplan's plan: each cluster's cells, the grid, the reach of each type and the ties
+# The grid's origin is the outline's, as its settings give it
+SPARE_ORIGIN ?= 9.504,8.64
 SPARE_PLAN := --cluster NAND2x1=2,NOR2x1=2,INVx2=2,BUFx4=1,AO21x1=1,AO22x1=1,XOR2x1=1,SDFHx1=1,ICGx1=1,TIELOx1=2 \
-	--vt R --pitch 19.008,17.28 --origin 9.504,8.64 --reach 21 --dense-reach 12 --share 1,2 --keepout 40,30
+	--vt R --pitch 19.008,17.28 --origin $(SPARE_ORIGIN) --reach 21 --dense-reach 12 --share 1,2 --keepout 40,30
 check_spares = $(PYTHON) $(ROOT)/scripts/check_spares.py --lef $(LEFS) $(SPARE_PLAN)
 
 check-spares: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_spares.py

@@ -104,7 +104,7 @@ foreach inst $north_macros {
     set bank_east [expr {max($bank_east, [um_of [[$inst getBBox] xMax]])}]
     set scratch_y [expr {min($scratch_y, [um_of [[$inst getBBox] yMin]])}]
 }
-if {$bank_east > $width - $keepout_width} {
+if {$bank_east > $width - $keepout_width + 1e-6} {
     error [format "the north macros end at %.2f um, past the keep-out at %.2f um" $bank_east [expr {$width - $keepout_width}]]
 }
 

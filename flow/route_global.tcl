@@ -27,10 +27,8 @@ proc route_globally {args} {
     return $overflow
 }
 
-# Hold back part of each layer for the detailed router, most on the pin-access layers. Only M5 to M7 cross
-# the scratchpad macros, and M6 alone runs east-west over them, so the upper layers keep most of their tracks.
-set adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
-foreach {layer share} $adjustments {
+# Hold back part of each layer for the detailed router, as the settings give it
+foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 

@@ -90,6 +90,14 @@ set spare_search 4.0
 
 # Placement
 set place_density 0.62
+set padded_masters {}
+set padding_sites 1
 set routability_driven 1
+set routability_target {}
 set buffer_cell BUFx4_ASAP7_75t_R
 set max_fanout 32
+
+# Global route: the share of each layer held back for the detailed router, most on the pin-access layers. Only M5
+# to M7 cross the scratchpad macros, and M6 alone runs east-west over them, so the upper layers keep most of their
+# tracks.
+set route_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
