@@ -45,7 +45,7 @@ VIEW_FILES := $(VIEWS)/misima_sync.gds $(VIEWS)/misima_sync.lef $(VIEWS)/misima_
 		$(VIEWS)/kernels/$(kernel).packet.hex)
 
 .PHONY: views check_views check_lef check_liberty check_sdc check_abstract check_views_fault check_sdc_period_fault \
-	check_abstract_fault layout_picture placed_picture
+	check_abstract_fault check_pin_plan check_pin_plan_fault layout_picture placed_picture
 
 views: $(VIEWS)/MANIFEST.txt
 	@cat $<
@@ -232,6 +232,17 @@ check_abstract: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_abstract.py $(ABSTRACT_RE
 	@$(reference_given)
 	$(call abstract_check,$(VIEWS)/misima_sync.lef,$(ABSTRACT_REFERENCE),$(REPORTS)/views_abstract.txt)
 
+# Pin plan against a reference abstract: names, sides, layers and the order along each edge, positions left free
+# A build on another outline that must keep another build's pin plan names that build's abstract in PIN_PLAN_REFERENCE.
+# $(1): abstract, $(2): reference, $(3): report
+PIN_PLAN_REFERENCE ?=
+pin_plan_check = $(PYTHON) $(SCRIPTS)/check_pin_plan.py --lef $(1) --reference $(2) --report $(3)
+pin_plan_given = test -n "$(PIN_PLAN_REFERENCE)" || { echo "check_pin_plan: PIN_PLAN_REFERENCE is not set"; exit 1; }
+
+check_pin_plan: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_pin_plan.py $(SCRIPTS)/check_abstract.py $(PIN_PLAN_REFERENCE)
+	@$(pin_plan_given)
+	$(call pin_plan_check,$(VIEWS)/misima_sync.lef,$(PIN_PLAN_REFERENCE),$(REPORTS)/views_pin_plan.txt)
+
 # Each check must fail on a view with one fault: a pin moved and the symmetry left out in the LEF, a setup value
 # changed and the leakage left out in the Liberty, and one port budget changed in the constraints
 FAULTS := $(VIEW_WORK)/fault
@@ -312,6 +323,29 @@ check_abstract_fault: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_abstract.py
 		> $(FAULTS)/abstract_order.log 2>&1
 	grep '^FAIL the pins are in the reference.s order' $(FAULTS)/abstract_order.txt
 
+# The pin plan check must pass on the abstract against itself, and fail on two adjacent west pins swapped and on one
+# west pin moved to the east edge
+check_pin_plan_fault: $(VIEWS)/MANIFEST.txt $(SCRIPTS)/check_pin_plan.py $(SCRIPTS)/check_abstract.py
+	@mkdir -p $(FAULTS)
+	$(call pin_plan_check,$(VIEWS)/misima_sync.lef,$(VIEWS)/misima_sync.lef,$(FAULTS)/pin_plan_own.txt) \
+		> $(FAULTS)/pin_plan_own.log 2>&1
+	cp $(VIEWS)/misima_sync.lef $(FAULTS)/pin_plan_swapped.lef
+	$(PYTHON) $(ROOT)/tests/faults/lef_pins_swapped.py --lef $(FAULTS)/pin_plan_swapped.lef
+	! cmp -s $(VIEWS)/misima_sync.lef $(FAULTS)/pin_plan_swapped.lef
+	! $(call pin_plan_check,$(FAULTS)/pin_plan_swapped.lef,$(VIEWS)/misima_sync.lef,$(FAULTS)/pin_plan_swapped.txt) \
+		> $(FAULTS)/pin_plan_swapped.log 2>&1
+	grep '^ok   every pin is on the reference.s side and layers' $(FAULTS)/pin_plan_swapped.txt
+	grep '^FAIL the [0-9]* west pins are in the reference.s order, south to north' $(FAULTS)/pin_plan_swapped.txt
+	grep 'west pin [0-9]* from the south: in_data\[1\] in the LEF, in_data\[0\] in the reference' \
+		$(FAULTS)/pin_plan_swapped.txt
+	cp $(VIEWS)/misima_sync.lef $(FAULTS)/pin_plan_side.lef
+	$(PYTHON) $(ROOT)/tests/faults/lef_pin_side.py --lef $(FAULTS)/pin_plan_side.lef
+	! cmp -s $(VIEWS)/misima_sync.lef $(FAULTS)/pin_plan_side.lef
+	! $(call pin_plan_check,$(FAULTS)/pin_plan_side.lef,$(VIEWS)/misima_sync.lef,$(FAULTS)/pin_plan_side.txt) \
+		> $(FAULTS)/pin_plan_side.log 2>&1
+	grep '^FAIL every pin is on the reference.s side and layers' $(FAULTS)/pin_plan_side.txt
+	grep 'in_valid: east M4 in the LEF, west M4 in the reference' $(FAULTS)/pin_plan_side.txt
+
 # Small picture of the routed layout for the README
 layout_picture: $(BUILD)/$(FINAL).odb $(SCRIPTS)/routed_picture.tcl
 	rm -f $(ROOT)/doc/misima_sync_layout.png
@@ -326,7 +360,7 @@ placed_picture: $(BUILD)/7_detail.odb $(FLOW)/picture.tcl
 	test -s $(ROOT)/doc/misima_sync_placed.png
 
 # The view checks again on the views as they stand, for a copy of the build with other file dates
-.PHONY: recheck-lef recheck-liberty recheck-sdc recheck-reference-abstract
+.PHONY: recheck-lef recheck-liberty recheck-sdc recheck-reference-abstract recheck-pin-plan
 
 recheck-lef:
 	@$(call present,$(VIEWS)/misima_sync.lef $(BUILD)/final.def)
@@ -359,6 +393,12 @@ recheck-reference-abstract:
 	@$(call present,$(VIEWS)/misima_sync.lef $(ABSTRACT_REFERENCE))
 	@mkdir -p $(RECHECK)
 	$(call abstract_check,$(VIEWS)/misima_sync.lef,$(ABSTRACT_REFERENCE),$(RECHECK)/views_abstract.txt)
+
+recheck-pin-plan:
+	@$(pin_plan_given)
+	@$(call present,$(VIEWS)/misima_sync.lef $(PIN_PLAN_REFERENCE))
+	@mkdir -p $(RECHECK)
+	$(call pin_plan_check,$(VIEWS)/misima_sync.lef,$(PIN_PLAN_REFERENCE),$(RECHECK)/views_pin_plan.txt)
 
 # The platform's DRC deck on the die windows that sign-off's drc check never draws
 DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
