@@ -85,16 +85,19 @@ flow-ci:
 early:
 	$(MAKE) -C flow signoff-early
 
-# The release's jobs share one build folder and run in turn, beside the grade's
+# The release's jobs share one build folder and run in turn, beside the grade's and the compact outline's
 ci: tools-check model-test vectors-check
-	$(MAKE) -j 2 ci-release ci-grade
+	$(MAKE) -j 3 ci-release ci-grade ci-compact
 
-.PHONY: ci-release ci-grade
+.PHONY: ci-release ci-grade ci-compact
 ci-release:
 	$(MAKE) -j 1 function flow-ci early eco1-function
 
 ci-grade:
 	$(MAKE) -j 1 grade-lock grade-early
+
+ci-compact:
+	$(MAKE) -j 1 compact-lock compact-early
 
 # Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
 layout:
@@ -177,23 +180,58 @@ grade-drc-windows: grade-layout
 grade-early: grade-source
 	$(GRADE) grade_early
 
-# Pass SIGNOFF_FLAGS=--record to record the run. The three builds are independent and may run side by side
-# (make -j 3 signoff-builds).
+# The compact outline: release 1.2's patched source laid out anew on a smaller outline with release 1.1's pins
+COMPACT := $(MAKE) -C flow -f compact.mk
+COMPACT_SIM := RTL_FILES=build/compact/src/files.f SIM=build/compact/sim SIM_FLAGS=+vectors=build/compact/src/tests/vectors \
+	BENCH_FILES="build/compact/src/tb/misima_sync_tb.sv build/compact/src/tb/core_monitor.sv"
+
+.PHONY: compact-source compact-lock compact-sim compact-fourstate compact-layout compact-views compact-drc-windows \
+	compact-early
+
+compact-source:
+	$(COMPACT) compact_source
+
+compact-lock: compact-source
+	signoff run signoff/misima_sync_compact.toml --only lock
+
+compact-sim: compact-source
+	$(MAKE) sim $(COMPACT_SIM)
+
+compact-fourstate: compact-source
+	$(MAKE) sim-fourstate $(COMPACT_SIM)
+
+compact-layout: compact-source
+	$(COMPACT) compact
+
+compact-views: compact-layout views
+	$(COMPACT) -j 3 compact_views
+
+compact-drc-windows: compact-layout
+	$(COMPACT) check_drc_windows
+
+compact-early: compact-source
+	$(COMPACT) compact_early
+
+# Pass SIGNOFF_FLAGS=--record to record the run. The four builds are independent and may run side by side
+# (make -j 4 signoff-builds).
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-builds release-builds eco1-builds grade-builds
+.PHONY: signoff-builds release-builds eco1-builds grade-builds compact-builds
 release-builds: layout views drc-windows sim-fourstate
 
 eco1-builds: release-builds eco1-layout eco1-views eco1-drc-windows eco1-fourstate
 
 grade-builds: grade-layout grade-views grade-drc-windows grade-fourstate
 
-signoff-builds: eco1-builds grade-builds
+compact-builds: compact-layout compact-views compact-drc-windows compact-fourstate
+
+signoff-builds: eco1-builds grade-builds compact-builds
 
 signoff: signoff-builds
 	signoff run signoff/misima_sync.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_eco1.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_1ghz.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/misima_sync_compact.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/sim
