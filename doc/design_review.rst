@@ -473,3 +473,101 @@ with +4.7 ps of setup slack at SS and +14.6 ps of hold slack at FF.
        it. The plan says so and gives the padded figure: one site beside each of 3,083 gates adds 45.0 um2, 55.0%
        at the start.
      - the floorplan check on release 1.1's and the grade's scan netlists (54.2% and 54.7%)
+
+Findings of the review of the compact outline
+=============================================
+
+The compact outline's limits, plan and work order were reviewed by one reviewer before the work began, with
+findings C1 to C5. Its specification section (Compact outline) was then reviewed by one more reviewer, who had no
+part in the plan and read only the specification and the interface page, with findings K1 to K6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - With a macro in each west corner at 92.88 um, the west edge keeps 25.3 um between the halos, and the 67
+       ``in_*`` pins need 31.7 um at release 1.1's 0.48 um pitch.
+     - serious
+     - The west pitch is the widest whole number of M4 tracks that fits: 0.336 um (seven tracks) at 90.72 um, 22.18
+       um of the 23.12 um span.
+     - the floorplan check (pins on their sides and layers, in bus order, and no west or east pin beside a macro on
+       its edge); the pin plan check of the abstract against release 1.1's; the congestion maps of run 18 over the
+       west pin band
+   * - C2
+     - With release 1.1's spare grid origin the last column and row sit 15.8 and 15.1 um inside the east and north
+       edges, and a report cell on the east edge is 24.1 um from a cluster.
+     - serious
+     - The origin is set for the outline, with the last column and row on the east and north edges: (3.024, 4.32)
+       um.
+     - the spare check on the compact outline's placed and final design: largest reach 19.63 um, 11.53 um in dense
+       squares (run 18), and two failing grids before it
+   * - C3
+     - Release 1.1 reached zero overflow only after its reserves were lowered, so a smaller candidate could pass the
+       overflow gate by lowering them again.
+     - serious
+     - The reserves are one setting of release 1.1's values, kept by every candidate and recorded with the study,
+       and the outline taken also needs a trial detailed route with no violations.
+     - run 18: every candidate at release 1.1's reserves, its overflow, congestion map and tightest areas, and the
+       trial detailed routes
+   * - C4
+     - The floorplan script placed the north scratchpad row from x = 0 and the program pair at the origin, so one
+       script could not serve both outlines with unchanged text.
+     - serious
+     - The stage scripts read the outline, macro sites, pin pitches, spare origin, reserves and placement settings
+       from each configuration's settings, and the gate is the final DEF and GDS of releases 1.1 to 1.3
+       byte-identical to run 17.
+     - release 1.1's DEF files from synthesis to global route compared byte for byte before and after each change
+       of the scripts; the MD5 table of the release run
+   * - C5
+     - The fallback (die-area goal pending, SIGNOFF OPEN) contradicted a done condition of SIGNOFF PASS on all four
+       configurations.
+     - serious
+     - The done condition names the fallback. The outline taken meets the goal (12,345.2 um2), so the fallback is
+       not used.
+     - the release run's record
+   * - K1
+     - The grid's last row lies on the north edge and its row at 73.44 um on the scratchpad, so a cell in the top row
+       under bank 1 at (50.5, 66.8) um is 9.5 + 10.7 + 1.3 = 21.5 um from a spare on paper, over the 21 um of Spare
+       cells, and 12.4 um in a dense square there.
+     - serious
+     - None to the grid: the edge rule puts a grid line on the north edge, and a row low enough for the band under
+       the scratchpad would leave the north edge 15.1 um from the grid. The specification states the paper bound,
+       and the spare check measures every cell, the clusters in the scratchpad channels included.
+     - the spare check on the placed and final design (largest 19.63 um, 11.53 um in dense squares)
+   * - K2
+     - The 256 x 32 program macro's halo ends at 42.20 um, past the third column at 41.04 um, so the column's
+       clusters either drop out (27.6 um reach) or move 2.5 um off their points, beyond the derivation's slack.
+     - serious
+     - A grid point in a halo takes the nearest free sites within 4 um, as the spare stage does, and the
+       specification says so. The column's clusters stand at 43.42 um, within a quarter pitch.
+     - the spare check (every cluster within a quarter pitch of its point; reach as above)
+   * - K3
+     - 51 clusters with 18 in dense squares cannot come from the grid if the scratchpad channels hold no rows.
+     - minor
+     - The section was wrong about the channels: rows of 10 um and more are kept, and the scratchpad channels hold
+       rows of 10.6 um, so 33 grid points and 18 dense squares get clusters. The section now says so.
+     - the spare stage's report (33 and 18 placed, 15 and 2 without room) and the spare check (714 spares in 51
+       clusters)
+   * - K4
+     - With no rows in the scratchpad channels, the SRAM clock buffers and hold buffers stand up to 23.8 um from the
+       pins.
+     - minor
+     - As for K3: the channels hold tapped rows beside the pins, as in release 1.1.
+     - the floorplan check (no row under 10 um); the clock skew check at every corner; sign-off's slack check at
+       FF
+   * - K5
+     - The west pins centred in their span start at 44.472 um, half an M4 track off the grid.
+     - minor
+     - The floorplan puts each pin on its nearest M4 track; the section says so.
+     - sign-off's placement and routing checks of the pins; the pin plan check
+   * - K6
+     - The study table gave 12,345.3 and 12,940.2 um2 for 136.08 x 90.72 and 139.32 x 92.88 um.
+     - minor
+     - Corrected to 12,345.2 and 12,940.0 um2.
+     - sign-off's ``die_area_um2`` figure of the compact outline

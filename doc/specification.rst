@@ -1241,6 +1241,141 @@ SLVT on part of their paths, all among the cells on a missing path. Release 1.1 
 above the 30% floor. The grade's own final netlist has no SLVT cell and holds 85.8% RVT and 14.2% LVT of its
 48,397 cells.
 
+Compact outline
+===============
+
+The chip carries two instances of the block, so its area is paid twice. The compact outline is release 1.2's
+function (release 1.1 with Engineering change 1) laid out anew on a smaller outline and signed off at 900 MHz at SS
+(0.63 V, 100 C) with hold at FF, under release 1.2's limits: 1.111 ns in ``func`` and 10 ns in ``shift``, 30 ps of
+setup and 8 ps of hold uncertainty, 5% OCV, the same port budgets, RVT at least 30% and SLVT at most 35% of cells,
+signals up to M7, IR drop at most 3% per rail, at most 20 cycles a vector and at least 180 MS/s. Its die-area goal is
+at most 13,000 um2, with the width 1.5 times the height. Its pins are release 1.1's, in the same order, on the same
+sides and layers, and it keeps the 40 x 30 um north-east keep-out. It is a new site for the chip with its own
+abstract. Releases 1.1 and 1.2 and the 1.0 GHz grade stay as they are.
+
+Outline study
+-------------
+
+The outline moves in steps of eight rows (2.16 um), as in Outline. Each candidate kept release 1.1's global-route
+reserves (M2 0.40, M3 0.30, M4 0.20, M5 0.15, M6 and M7 0.10 of each layer's tracks) and went through placement,
+the tree, hold repair and global route. An outline is taken if its global route ends with no overflow after repair,
+its placed setup slack at SS is within about 5% of the period (-56 ps), and a trial detailed route ends with no
+violations in the router's own count. The smallest outline that meets all three is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline (um)
+     - Area (um2)
+     - Starting utilization
+     - Result
+   * - 139.32 x 92.88
+     - 12,940.0
+     - 65.8%
+     - placed setup +43.7 ps; overflow 5 after the first route, 0 after repair
+   * - 136.08 x 90.72
+     - 12,345.2
+     - 69.3%
+     - placed setup +55.6 ps; overflow 5, then 0; trial detailed route with no violations. Taken, with the
+       placement settings below
+   * - 132.84 x 88.56
+     - 11,764.3
+     - 73.2%
+     - overflow 3, then 4; with one site of padding on the read multiplexers' gates 2, then 0, and a trial detailed
+       route with no violations, but 2 after repair once the spare grid moved 1.08 um, and 3 with the placer's
+       swelling aimed at 90%. Not taken
+
+The run records of the study give each candidate's picture, congestion map and worst paths. At every outline the
+router counts areas over the macros, where only M5 to M7 cross, at 118 to 122% of what detailed routing can fill, as
+in release 1.1; the trial detailed routes filled them with no violations. The overflow that decided the study was one
+track in one to five gcells of M2 or M4 among the register files' read multiplexers and the operand network. No
+outline under 88.56 um was studied.
+
+Macros and pins
+---------------
+
+The scratchpad keeps the north edge from the west corner, the scalar slots and the load and store logic south of it.
+Each bank's low half is mirrored (MY) against its high half across a 14.6 um channel, and the banks stand back to
+back, so that the row ends at 96.08 um, on the keep-out's west edge. The program memory pair keeps the south-west
+corner beside fetch, the 256 x 64 macro mirrored against the west edge and the 256 x 32 macro 15.12 um east of it.
+The channel is narrower than release 1.1's 18.4 um so that the macro lies west of the spare grid's third column
+(Spares). Rows of 10 um and more are kept beside the macros, in place of release 1.1's 14 um, and tapped at both
+ends, so the 10.6 um between the halos of each scratchpad channel and the 11.12 um of the program channel hold the
+banks' and fetch's hold buffers, muxes and hold registers beside the pins, as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_scratchpad.u_bank0_low.u_macro``
+     - (0.00, 69.12)
+     - MY
+   * - ``u_scratchpad.u_bank0_high.u_macro``
+     - (31.32, 69.12)
+     - R0
+   * - ``u_scratchpad.u_bank1_low.u_macro``
+     - (48.04, 69.12)
+     - MY
+   * - ``u_scratchpad.u_bank1_high.u_macro``
+     - (79.36, 69.12)
+     - R0
+   * - ``u_fetch.u_program_low.u_macro``
+     - (0.00, 0.00)
+     - MY
+   * - ``u_fetch.u_program_high.u_macro``
+     - (31.84, 0.00)
+     - R0
+
+With a macro in each west corner, the west edge keeps 90.72 - 21.60 - 42.00 - 4.00 = 23.12 um between the halos.
+The 67 ``in_*`` pins take 66 x 0.48 = 31.68 um at release 1.1's pitch, so they stand at 0.336 um, seven M4 tracks,
+and take 22.18 um, centred in that span with each pin on its nearest M4 track. The ``rpt_*`` pins keep 0.48 um on the east edge between 2 um and 58.72 um,
+2 um under the keep-out. ``clk``, ``rst_n`` and the scan ports keep their places about the middle of the south
+edge, with ``scan_in`` in the west half and ``scan_out`` in the east half. Signals route on M2 to M7.
+
+Power grid
+----------
+
+The grid is release 1.1's (Power grid), with its straps on the new outline, and the rails are fed at the north and
+south ends of the 34 M9 pins, now 90.72 um apart.
+
+Spares
+------
+
+The clusters are those of Spare cells, on a grid at the same pitch. Its origin is set for the outline so that every
+edge lies within half a pitch of a grid line, with the last column on the east edge and the last row on the north
+edge: (3.024, 4.32) um. The east edge holds the report pins and their logic, and the north edge is all scratchpad and
+keep-out, so the clusters under them sit as close as the rule allows. With the rows centred instead (origin y 2.16
+um), the spare check found cells under the scratchpad 21.6 um from a cluster. At 136.08 um the third column falls
+at 41.04 um, where release 1.1's channel would put the 256 x 32 program macro (35.12 to 43.48 um), so the cells
+beside it lost their corner cluster and lay up to 14.5 um from a spare in their dense square; the 15.12 um channel
+keeps the macro west of that column. A grid point in a macro's halo takes the nearest free sites within 4 um, so the
+third column's clusters stand 2.4 um east of it, and the row under the scratchpad has clusters only in the scratchpad
+channels. The grid gives 51 clusters, 33 on grid points and 18 in dense squares, against release 1.1's 59 and 21.
+The edge rule holds the grid's last row to the north edge, 6.3 um above the top of the rows under the scratchpad, so
+a cell under the middle of bank 1 can lie up to 9.5 + 10.7 + 1.3 = 21.5 um from a spare on paper. The spare check
+measures every cell of the placed and final design.
+
+Starting utilization
+--------------------
+
+The compact outline's scan netlist has 5,229.9 um2 of cells and the macros 2,498.0 um2, in the 11,145.2 um2 free
+of the keep-out, which gives 69.3%. The floorplan check holds it to 69.3% within 1.5 points. The placer spreads
+cells to 72% of the free rows (release 1.1 used 62%, under this outline's utilization) and swells cells where the
+routes would need more than 80% of a gcell's tracks; with its default aim of 100%, and with 90%, the global route
+left one track over in one to five gcells after repair.
+
+Build
+-----
+
+The compact outline reads release 1.2's patched copy of the source and builds in ``build/compact``. It shares every
+stage script with releases 1.1 and 1.2 and the grade. What differs is data in its own settings, by stage: the
+outline, the macro sites and channels, the west pin pitch, the spare grid's origin, the row minimum and the
+placement settings above. The sites, pitch and origin follow from the outline's height and the two channels by
+the rules of this section. Synthesis maps to RVT and LVT, and the leakage recovery of Vt and leakage raises cells to
+RVT with 5 ps of setup slack kept at SS.
+
 Corner cases
 ============
 

@@ -35,7 +35,7 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(addprefix $(ROOT)/,$(ECO_INPUTS))
 	mkdir -p $(ECO_SOURCE)
 	cd $(ROOT) && cp -r --parents $(ECO_INPUTS) $(ECO_SOURCE)
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	grep -v -E '^\s*(#|$$)' $(ECO_SOURCE)/rtl/files.f | sed 's|^|$(ECO_SOURCE)/|' > $(ECO_SOURCE)/files.f
+	grep -v -E '^\s*(#|$$)' $(ECO_SOURCE)/rtl/files.f | sed 's|^|build/eco1/src/|' > $(ECO_SOURCE)/files.f
 	sed -i -E 's#"(rtl|tb|tests|model)/#"build/eco1/src/\1/#' $(ECO_SOURCE)/design.json
 
 # Synthesis of the changed source, the reference of both equivalence checks

@@ -63,7 +63,7 @@ $(GRADE_SOURCE)/design.json: $(GRADE_PATCHES) $(addprefix $(ROOT)/,$(GRADE_INPUT
 	mkdir -p $(GRADE_SOURCE)
 	cd $(ROOT) && cp -r --parents $(GRADE_INPUTS) $(GRADE_SOURCE)
 	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; done
-	grep -v -E '^\s*(#|$$)' $(GRADE_SOURCE)/rtl/files.f | sed 's|^|$(GRADE_SOURCE)/|' > $(GRADE_SOURCE)/files.f
+	grep -v -E '^\s*(#|$$)' $(GRADE_SOURCE)/rtl/files.f | sed 's|^|build/grade_1ghz/src/|' > $(GRADE_SOURCE)/files.f
 	sed -i -E -e 's#"(rtl|tb|tests|model)/#"build/grade_1ghz/src/\1/#' \
 		-e 's#"(period|target)_ns": 1\.111#"\1_ns": 1.0#' $(GRADE_SOURCE)/design.json
 	grep -q '"period_ns": 1.0,' $(GRADE_SOURCE)/design.json

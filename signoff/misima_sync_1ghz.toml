@@ -71,10 +71,9 @@ command = "make -C flow -f grade_1ghz.mk recheck-scan-shift"
 says = "of 8 chains failed"
 needs = ["build/grade_1ghz/flow/13_vt.v", "build/grade_1ghz/flow/sim/cells.v"]
 
-# The grade's source list holds absolute paths, so the copy's list is pointed at the copy's own sources
 [[fault]]
 name = "report_valid_unreset"
-build = "sed -i '/rpt_valid <= 1.b0;/d' build/grade_1ghz/src/rtl/report_out.sv && sed -i \"s|^/.*/build/grade_1ghz/src/|$PWD/build/grade_1ghz/src/|\" build/grade_1ghz/src/files.f"
+build = "sed -i '/rpt_valid <= 1.b0;/d' build/grade_1ghz/src/rtl/report_out.sv"
 command = "make -C flow -f grade_1ghz.mk recheck-reset-xcheck"
 says = "a control output was unknown"
 needs = ["build/grade_1ghz/src/rtl/*", "build/grade_1ghz/src/files.f", "build/grade_1ghz/flow/13_vt.v", "build/grade_1ghz/flow/sim/cells.v"]

@@ -4,14 +4,14 @@ source [file join $::env(ROOT) flow settings.tcl]
 
 # Floorplan
 # The outline study took 90.72 x 136.08 um (Compact outline). The scan netlist's 5,229.9 um2 of cells and 2,498.0 um2
-# of SRAM in the 11,145.0 um2 free of the keep-out start at 69.3%. The scratchpad's channels are 14.6 um wide, too
-# narrow for rows between the halos, so they hold none.
+# of SRAM in the 11,145.2 um2 free of the keep-out start at 69.3%. The scratchpad's channels are 14.6 um wide.
 set core_height 90.72
 set scratch_channel 14.6
 
 # The spare grid's columns fall every 19.008 um from 3.024 um, and the third one lay on the 256 x 32 program macro at
 # release 1.1's 18.4 um channel, which took the clusters beside that macro away. A 15.12 um channel keeps the macro
-# west of that column. Its rows of 11.12 um between the halos get taps at both ends.
+# west of that column. Rows of 10 um and more are kept and tapped at both ends, so the 10.6 um between the halos of
+# each scratchpad channel and the 11.12 um of the program channel hold cells beside the macros' pins.
 set program_channel 15.12
 set row_min_width 10.0
 source [file join $::env(ROOT) flow compact outline.tcl]
