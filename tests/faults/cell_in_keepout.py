@@ -17,11 +17,12 @@ def main():
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     width, height = map(int, re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M).groups())
 
-    # Take the first placed buffer and put it in the middle of the keep-out
+    # Take the first placed buffer, or else the first that repair placed, and put it in the middle of the keep-out
     x = width - round(args.keepout_width * units / 2)
     y = height - round(args.keepout_height * units / 2)
     component = re.compile(r"^(    - (\S+) BUF\w+ \+ PLACED \( )(\d+) (\d+)( \) \w+ ;)$", re.M)
-    match = component.search(text)
+    repaired = re.compile(r"^(    - (\S+) BUF\w+ \+ SOURCE \w+ \+ PLACED \( )(\d+) (\d+)( \) \w+ ;)$", re.M)
+    match = component.search(text) or repaired.search(text)
     if not match:
         print(f"fault: no placed buffer in {args.path}")
         return 1
