@@ -769,6 +769,73 @@ release 1.1.
 The figures of the grade come from run 17, the release run of release 1.3 at commit ``913dd03``, and those of
 release 1.2 from run 15, which run 17 rebuilt byte for byte.
 
+Compact site
+============
+
+The compact outline (specification, Compact outline) is release 1.2's function at 900 MHz on a smaller site, for a
+chip that pays the block's area twice. It has its own abstract and a site of its own, not release 1.1's. Its pins
+are release 1.1's: the same names in the same order along the same edges and on the same layers, at other places.
+Its hand-off set is in ``build/compact/views``, and every other section of these notes holds for it with that set in
+place of release 1.2's. The figures are from run 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact outline
+   * - Outline
+     - 136.08 x 90.72 um, 12,345.2 um2; origin at the south-west corner
+   * - Monitor keep-out, blocked for cells and M1 to M7
+     - (96.08, 60.72) to (136.08, 90.72) um
+   * - ``in_*``, west edge, M4
+     - 67 pins at 0.336 um (seven M4 tracks) in bus order, ``in_valid`` at y = 44.460 um to ``in_data[63]`` at
+       66.636 um
+   * - ``rpt_*``, east edge, M4
+     - 67 pins at 0.48 um in bus order, ``rpt_valid`` at y = 14.508 um to ``rpt_data[63]`` at 46.188 um
+   * - South edge, M5
+     - ``scan_in[0]`` to ``[7]`` from x = 46.044 to 60.156 um, ``scan_en`` at 64.044, ``clk`` at 67.020, ``rst_n``
+       at 69.036, ``scan_out[0]`` to ``[7]`` from 76.332 to 90.060 um
+   * - Supply pins
+     - 17 ``VDD`` and 17 ``VSS`` M9 straps, 1.6 um wide at an 8 um pitch (``VSS`` at x = 2, 10, ... 130 um,
+       ``VDD`` at 6, 14, ... 134 um), the full height
+
+What differs for the chip against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Compact outline
+   * - Die area
+     - 15,459.5 um2 (152.28 x 101.52 um)
+     - 12,345.2 um2, 20.1% less
+   * - Power at TT on the workload
+     - 33.4 mW
+     - 33.2 mW, 25.3 mW of it in the SRAMs
+   * - Static IR drop at TT, worst rail
+     - 1.62%
+     - 1.47% (10.3 mV)
+   * - Cell leakage at TT after the recovery, Liberty states' average (timer)
+     - 12.10 uW (9.50 uW)
+     - 11.77 uW (8.95 uW)
+   * - Vt mix (RVT, LVT, SLVT)
+     - 91.5%, 8.5%, 0% of 47,259
+     - 90.1%, 9.9%, 0% of 47,806
+   * - Clock tree at SS: insertion, skew
+     - 229.4 ps, 29.7 ps
+     - 200.2 ps, 20.8 ps
+   * - Routing over the block
+     - signals on M2 to M7, the M8 and M9 grid, M1 to M7 free over the keep-out
+     - the same
+   * - Spare cells
+     - 826 in 59 clusters
+     - 714 in 51 clusters
+
+The block's timing views, constraints and abstract differ from release 1.2's in every figure that follows from the
+layout, so take the compact outline's set whole when the chip places it. The chip's grid joins the 34 M9 straps as
+it joins release 1.1's 38; the rails are fed at their north and south ends, 90.72 um apart.
+
 Estimates
 =========
 

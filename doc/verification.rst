@@ -243,6 +243,43 @@ sign-off configuration and are planted again on every whole run: eleven of relea
 ``rpt_valid`` left unreset in the grade's copy of the source among them, and two of the grade's own, a handed-off
 period kept at 1,111 ps and a moved pin against release 1.1's abstract. All 13 were caught in run 17.
 
+The compact outline
+===================
+
+The compact outline (specification, Compact outline) has release 1.2's function, so its source, testbench, model
+and vectors are release 1.2's, patched into a copy under ``build/compact/src`` (``make compact-source``) at the
+900 MHz period. The testbench is locked for this job, so nothing in it changed. Its sign-off configuration runs the
+nine runs on the patched RTL and on the compact outline's synthesized and final netlists, with the same coverage and
+mutant checks; ``make compact-sim`` and ``make compact-fourstate`` run them in the two simulators.
+
+The project's own checks run on its files as on release 1.1's (floorplan and scan, clock skew at every corner, Vt
+mix, leakage, shift simulation through every chain, the four-state reset check, spares with their reach at the east
+and north edges, DRC windows on the windows that the drc check never draws on this outline, and the view checks),
+and it adds the checks below. Each runs its bad input on every build and fails the build unless the check fails with
+the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that made it fail
+   * - Every macro on the site that its settings plan, and no west or east pin beside a macro on its edge
+       (``scripts/check_floorplan.tcl``)
+     - the compact outline's placed design read with release 1.1's settings (five macros off their sites), and a
+       copy with ``in_valid`` moved to y = 20 um beside the program memory (``make -C flow -f compact.mk
+       check-sites-fault``)
+   * - Pin plan of the abstract against release 1.1's: names, sides, layers and the order along each edge, the
+       places left free (``scripts/check_pin_plan.py``)
+     - a copy of the compact outline's LEF with ``in_data[0]`` and ``in_data[1]`` swapped, and one with ``in_valid``
+       moved to the east edge (``check_pin_plan_fault``)
+   * - Period of each handed-off constraints file (``scripts/check_sdc_period.py``)
+     - the compact outline's ``func_ss.sdc`` held to the 1.0 GHz grade's limits (1,111 against 1,000 ps)
+
+Thirteen bad inputs stand as ``[[fault]]`` entries of its sign-off configuration and are planted again on every
+whole run: twelve of release 1.1's and the grade's on the compact outline's files (the grade's kept period here a
+handed-off period changed to 1,000 ps), and the swapped west pins against release 1.1's abstract. The keep-out fault takes a buffer that repair placed, since every buffer of the compact
+outline's placed design is one.
+
 The project's own checks
 ========================
 

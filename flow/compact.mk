@@ -102,7 +102,21 @@ $(BUILD)/misima_sync_congestion.png: $(BUILD)/9_hold.odb $(SCRIPTS)/congestion_p
 	test -s $@
 
 # The compact outline's layout to GDS with the project's checks
-compact: backend check check-fault check-chain-fault check-spares check-spares-fault compact_power_sources
+compact: backend check check-fault check-chain-fault check-spares check-spares-fault check-sites-fault \
+	compact_power_sources
+
+# The floorplan check must fail on the compact outline's design read with release 1.1's settings, where five macro
+# sites differ, and on a copy with in_valid moved beside the program memory on the west edge
+.PHONY: check-sites-fault
+check-sites-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl $(ROOT)/tests/faults/pin_moved_along.py
+	@mkdir -p $(BUILD)/fault
+	! env -u SETTINGS UTILIZATION_TARGET=$(UTILIZATION_TARGET) START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/7_detail.def \
+		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl) > $(BUILD)/fault/sites.log 2>&1
+	grep '^FAIL 6 macros on their planned sites (5 off)' $(BUILD)/fault/sites.log
+	$(PYTHON) $(ROOT)/tests/faults/pin_moved_along.py --def $(BUILD)/7_detail.def --out $(BUILD)/fault/pin_beside_macro.def
+	! START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/fault/pin_beside_macro.def \
+		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl) > $(BUILD)/fault/pin_beside_macro.log 2>&1
+	grep '^FAIL no west or east pin lies beside a macro on its edge (1 do)' $(BUILD)/fault/pin_beside_macro.log
 
 # Supply points of the compact outline's placed design, which the sign-off configuration lists
 compact_power_sources: $(BUILD)/7_detail.odb $(SCRIPTS)/power_sources.tcl

@@ -141,3 +141,10 @@ build = "python3 tests/faults/lef_pins_swapped.py --lef build/compact/views/misi
 command = "make -C flow -f compact.mk recheck-pin-plan"
 says = "FAIL the 67 west pins are in the reference's order"
 needs = ["build/compact/views/misima_sync.lef", "build/views/misima_sync.lef"]
+
+[[fault]]
+name = "sdc_period_changed"
+build = "sed -i 's/-period 1111 /-period 1000 /' build/compact/views/func_ss.sdc"
+command = "make -C flow -f compact.mk recheck-sdc"
+says = "FAIL func SS: clk period in func_ss.sdc is 1000.000 ps"
+needs = ["build/compact/views/*.sdc", "build/compact/views/*.spef", "build/compact/views/misima_sync.v", "build/compact/flow/views/*", "build/compact/flow/lib/*.lib"]
