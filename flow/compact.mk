@@ -30,6 +30,9 @@ PIN_PLAN_REFERENCE := $(ROOT)/build/views/misima_sync.lef
 # it to the routed design's figure
 VIEW_GUARD := 1
 
+# The drc check cuts this die into 14 x 10 windows
+DRC_GRID := 14x10
+
 # The period check's fault reads the constraints against the limits of the 1.0 GHz grade, whose period differs
 PERIOD_FAULT_LIMITS := $(ROOT)/signoff/misima_sync_1ghz.limits.toml
 

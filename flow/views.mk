@@ -405,8 +405,10 @@ DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_WINDOWS := $(FLOW)/drc_windows.txt
 DRC_STOCK := $(FLOW)/drc_stock_rules.txt
 DRC_JOBS ?= 8
+# Columns and rows of the drc check's window grid, which follow the die
+DRC_GRID ?= 16x11
 drc_windows = $(PYTHON) $(SCRIPTS)/drc_windows.py --gds $(BUILD)/misima_sync.gds --deck $(DECK) \
-	--windows $(DRC_WINDOWS) --stock $(DRC_STOCK) --jobs $(DRC_JOBS) --work $(1) --report $(2)
+	--windows $(DRC_WINDOWS) --stock $(DRC_STOCK) --jobs $(DRC_JOBS) --grid $(DRC_GRID) --work $(1) --report $(2)
 
 .PHONY: check_drc_windows recheck-drc-windows
 

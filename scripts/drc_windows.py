@@ -15,9 +15,9 @@ ROWS = 11
 HALO = 1.0
 
 
-def window_box(column, row, width, height):
-    step_x = width / COLUMNS
-    step_y = height / ROWS
+def window_box(column, row, width, height, columns=COLUMNS, rows=ROWS):
+    step_x = width / columns
+    step_y = height / rows
     return (column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y)
 
 
@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--grid", default=f"{COLUMNS}x{ROWS}",
+                        help="COLUMNSxROWS of the drc check's window grid on this die")
     parser.add_argument("--context-rules", nargs="*", default=["ACTIVE.LUP.1"],
                         help="rules that reach further than the halo, so that a cut window breaks them at its edges")
     arguments = parser.parse_args()
@@ -111,10 +113,13 @@ def main():
     width, height = boundary.width(), boundary.height()
 
     # Cut each window with a halo, so that rules see the shapes around its edges
+    columns, rows = (int(value) for value in arguments.grid.split("x"))
     windows = []
     for text in chosen:
         column, row = (int(value) for value in text.split(","))
-        x0, y0, x1, y1 = window_box(column, row, width, height)
+        if not (0 <= column < columns and 0 <= row < rows):
+            sys.exit(f"drc_windows: window {text} lies outside the {arguments.grid} grid")
+        x0, y0, x1, y1 = window_box(column, row, width, height, columns, rows)
         name = f"window_{column}_{row}"
         clip_box = db.DBox(x0 - HALO, y0 - HALO, x1 + HALO, y1 + HALO) & boundary.enlarged(HALO, HALO)
         clip_index = layout.clip(top.cell_index(), clip_box)
