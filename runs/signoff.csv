@@ -35,6 +35,24 @@ misima_sync_1ghz,synth_cells,41099
 misima_sync_1ghz,throughput_msps,330.579
 misima_sync_1ghz,timed_endpoints,23686
 misima_sync_1ghz,wire_length_um,326262
+misima_sync_compact,bench_conflict_freezes,0
+misima_sync_compact,bench_cycles_per_vector,12.1
+misima_sync_compact,bench_lanes,4
+misima_sync_compact,bench_steady_end_ns,13084.2
+misima_sync_compact,bench_steady_start_ns,1036.6
+misima_sync_compact,cell_area_um2,5915.51
+misima_sync_compact,core_area_um2,12345.2
+misima_sync_compact,die_area_um2,12345.2
+misima_sync_compact,excepted_endpoints,0
+misima_sync_compact,exceptions,2
+misima_sync_compact,hold_slack_ns,0.013612
+misima_sync_compact,period_ns,1.111
+misima_sync_compact,power_mw,33.1537
+misima_sync_compact,setup_slack_ns,0.005214
+misima_sync_compact,synth_cells,39833
+misima_sync_compact,throughput_msps,297.55
+misima_sync_compact,timed_endpoints,23686
+misima_sync_compact,wire_length_um,311278
 misima_sync_eco1,bench_conflict_freezes,0
 misima_sync_eco1,bench_cycles_per_vector,12.1
 misima_sync_eco1,bench_lanes,4

@@ -119,7 +119,7 @@ name = "drc_window_spacing"
 build = "python3 tests/faults/drc_spacing.py --gds build/compact/flow/misima_sync.gds"
 command = "make -C flow -f compact.mk recheck-drc-windows"
 says = "not stock: M3.S.1"
-needs = ["build/compact/flow/misima_sync.gds"]
+needs = ["build/compact/flow/misima_sync.gds", "build/compact/stages/*.txt"]
 
 [[fault]]
 name = "sdc_budget_changed"
