@@ -822,9 +822,9 @@ What differs for the chip against release 1.2:
    * - Vt mix (RVT, LVT, SLVT)
      - 91.5%, 8.5%, 0% of 47,259
      - 90.1%, 9.9%, 0% of 47,806
-   * - Clock tree at SS: insertion, skew
+   * - Clock tree at SS: mean insertion, skew
      - 229.4 ps, 29.7 ps
-     - 200.2 ps, 20.8 ps
+     - 218.6 ps, 22.5 ps
    * - Routing over the block
      - signals on M2 to M7, the M8 and M9 grid, M1 to M7 free over the keep-out
      - the same
