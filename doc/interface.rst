@@ -115,6 +115,10 @@ in ``func``, at 40% of the period, have 0.4 ns instead of 0.444 ns. The shorter 
 side: about 1.0 - 0.5 - 0.03 = 0.47 ns is left inside for ``rpt_ready`` and ``rst_n``, and about 0.57 ns behind
 the west inputs and in front of ``in_ready``. Every cycle seen at the ports is the same in both grades.
 
+The compact outline (specification, Compact outline) has release 1.2's function, period and budgets and the same
+ports in the same order on the same edges and layers; only their places differ, with the ``in_*`` pins at 0.336
+um (integration notes, Compact site). Every cycle seen at the ports is release 1.2's.
+
 Handshakes
 ==========
 
