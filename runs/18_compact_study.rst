@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run 18: the outline study of the compact
-=======================================
+========================================
 
 The compact outline is release 1.2's function on an outline of at most 13,000 um2 (Compact outline in the
 specification). This run took candidate outlines through synthesis, the floorplan, placement, the tree, hold repair
