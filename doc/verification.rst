@@ -277,7 +277,9 @@ the expected line.
 
 Thirteen bad inputs stand as ``[[fault]]`` entries of its sign-off configuration and are planted again on every
 whole run: twelve of release 1.1's and the grade's on the compact outline's files (the grade's kept period here a
-handed-off period changed to 1,000 ps), and the swapped west pins against release 1.1's abstract. The keep-out fault takes a buffer that repair placed, since every buffer of the compact
+handed-off period changed to 1,000 ps), and the swapped west pins against release 1.1's abstract. All 13 were caught
+in run 19, and the nine runs passed there on the RTL and both netlists, with 100% of lines and 98.6% of branches
+covered and 30 of 30 and 20 of 20 mutants caught. The keep-out fault takes a buffer that repair placed, since every buffer of the compact
 outline's placed design is one.
 
 The project's own checks
