@@ -95,6 +95,14 @@ def random_samples(vectors, seed):
 
 
 def directed_samples():
+    if LANES == 2:
+        x0 = [(32767, -32768), (-32768, 32767)]
+        x1 = [(1, -1), (-32768, -32768)]
+        x2 = [(32767, -32768), (32767, 100)]
+        a = [(-32768, -32768), (1, -3)]
+        b = [(-32768, -32768), (16384, 0)]
+        x5 = [(111, 222), (333, 444)]
+        return x0 + x1 + x2 + x0 + x1 + a + b + x5
     x0 = [(32767, -32768), (-32768, 32767), (12345, -23456), (-1, 1)]
     x1 = [(1, -1), (-32768, -32768), (16384, 16384), (-16384, 3)]
     x2 = [(32767, -32768), (32767, -32768), (-32768, 32767), (-32768, 100)]
@@ -144,6 +152,14 @@ def check_plateau_reports(core, samples, threshold):
     return core.vectors_taken - 1
 
 
+# A program whose text depends on the lane count has its own form in a folder of that count
+def case_path(name):
+    own = os.path.join(CASES, "lanes%d" % LANES, name)
+    if LANES != 4 and os.path.exists(own):
+        return own
+    return os.path.join(CASES, name)
+
+
 def load_generator(name):
     spec = importlib.util.spec_from_file_location(name, os.path.join(CASES, name + ".py"))
     module = importlib.util.module_from_spec(spec)
@@ -162,21 +178,21 @@ def case_list():
              samples=plateau_samples(), plateau=True, flags=0),
     ]
     for seed in (1, 2, 3):
-        text, parameters = random_bundles.generate(seed)
+        text, parameters = random_bundles.generate(seed, LANES)
         cases.append(dict(name="random_%d" % seed, text=text, parameters=parameters, samples=[]))
     cases += [
         dict(name="directed", source="directed.s", parameters=[1000 * k - 7000 for k in range(16)],
              samples=directed_samples(), flags=3),
-        dict(name="stall", source="stall.s", samples=random_samples(8, 11), pinld_cycles=True, flags=0),
+        dict(name="stall", source="stall.s", samples=random_samples(32 // LANES, 11), pinld_cycles=True, flags=0),
         dict(name="restart_old", source="restart_old.s", samples=[], free_running=True, loop=True, flags=0),
         dict(name="restart_new", source="restart_new.s", samples=[], trace=True, flags=0),
         dict(name="reports_burst", source="reports_burst.s", samples=random_samples(16, 12), flags=0),
     ]
     for slot in ("V1", "V2"):
-        text, samples = shift_left.generate(slot)
+        text, samples = shift_left.generate(slot, LANES)
         cases.append(dict(name="shift_%s" % slot.lower(), text=text, samples=samples, paced=True, flags=0))
     for register_file in (1, 2, 3):
-        text, samples = forwarding.generate(register_file)
+        text, samples = forwarding.generate(register_file, LANES)
         cases.append(dict(name="forward_%d" % register_file, text=text, samples=samples, flags=0))
     cases.append(dict(name="stall_multiply", source="stall_multiply.s", samples=random_samples(16, 13),
                       pinld_cycles=True, flags=0))
@@ -252,7 +268,7 @@ def generate_case(case):
     if "text" in case:
         bundles = asm.assemble_text(case["text"], name=name)
     else:
-        bundles = asm.assemble_file(os.path.join(CASES, case["source"]))
+        bundles = asm.assemble_file(case_path(case["source"]))
     parameters = misima.parameter_packet(case["parameters"]) if case.get("parameters") else []
     program = misima.program_packet(bundles)
     samples = misima.sample_packets(case["samples"]) if case["samples"] else []
@@ -375,13 +391,13 @@ def run_flush(waiting, dump, report_wait, fill=None):
 
 
 def generate_flush_cases():
-    dump = asm.assemble_file(os.path.join(CASES, "flush_dump.s"))
+    dump = asm.assemble_file(case_path("flush_dump.s"))
     dump_reports = None
     dump_trace = None
     lines = []
     for rotation in range(1, FLUSH_ROTATIONS + 1):
         name = "flush_%d" % rotation
-        waiting = asm.assemble_file(os.path.join(CASES, "flush_wait.s"), ["ROTATE_%d" % rotation])
+        waiting = asm.assemble_file(case_path("flush_wait.s"), ["ROTATE_%d" % rotation])
 
         # Both causes of the wait and other undefined contents leave the same state
         runs = [run_flush(waiting, dump, report_wait, fill) for report_wait in (False, True)
@@ -404,16 +420,20 @@ def generate_flush_cases():
 
 
 def main():
+    global LANES
     parser = argparse.ArgumentParser(description="Write the test vectors of every case.")
-    parser.parse_args()
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=LANES,
+                        help="complex lanes a vector of the block that the vectors are for")
+    LANES = parser.parse_args().lanes
     os.makedirs(VECTORS, exist_ok=True)
+    print("vectors for %d lanes in %s" % (LANES, VECTORS))
 
     try:
         cases = case_list()
 
         # Check the detector metric on the detection input as well
         words = misima.parameter_packet([THRESHOLD])
-        words += misima.program_packet(asm.assemble_file(os.path.join(CASES, "detector.s"), ["PLATEAU"]))
+        words += misima.program_packet(asm.assemble_file(case_path("detector.s"), ["PLATEAU"]))
         words += misima.sample_packets(cases[0]["samples"])
         checked = check_plateau_reports(run_case(words, False), cases[0]["samples"], THRESHOLD)
         print("detector metric of %d vectors matches the reference" % checked)
@@ -427,10 +447,10 @@ def main():
             print(line)
 
         # The restart trace after stops at consecutive bundles of the old loop and of the detector
-        new_words = misima.program_packet(asm.assemble_file(os.path.join(CASES, "restart_new.s")))
-        old_words = misima.program_packet(asm.assemble_file(os.path.join(CASES, "restart_old.s")))
+        new_words = misima.program_packet(asm.assemble_file(case_path("restart_new.s")))
+        old_words = misima.program_packet(asm.assemble_file(case_path("restart_old.s")))
         detector_words = misima.parameter_packet([THRESHOLD])
-        detector_words += misima.program_packet(asm.assemble_file(os.path.join(CASES, "detector.s")))
+        detector_words += misima.program_packet(asm.assemble_file(case_path("detector.s")))
         detector_words += misima.sample_packets(cases[0]["samples"][:4 * 48])
         expected = trace_lines(run_case(new_words, False).trace, TRACE_BUNDLES)
         for name, words, first in (("restart_old", old_words, 100), ("detector", detector_words, 300)):

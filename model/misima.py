@@ -7,7 +7,7 @@ import random
 import sys
 
 PROGRAM_WORDS = 256
-SCRATCHPAD_WORDS = 256
+SCRATCHPAD_SAMPLES = 1024
 REPORT_PATH_WORDS = 4
 COUNT_LIMIT = 0xFFFF
 
@@ -182,6 +182,9 @@ class Core:
             raise ModelError("LANES must be 2, 4 or 8")
         self.lanes = lanes
 
+        # Keep 4 KB at every lane count, so the depth and the address width follow the lanes
+        self.scratchpad_words = SCRATCHPAD_SAMPLES // lanes
+
         # Fill what reset leaves undefined, zeros or a seeded pattern
         generator = random.Random(fill) if fill is not None else None
 
@@ -193,7 +196,7 @@ class Core:
 
         self.vectors = [[vector() for _ in range(4)] for _ in range(3)]
         self.scalars = [0] + [value() for _ in range(15)]
-        self.scratchpad = [vector() for _ in range(SCRATCHPAD_WORDS)]
+        self.scratchpad = [vector() for _ in range(self.scratchpad_words)]
         self.program = [None] * PROGRAM_WORDS
         self.parameters = [0] * 16
 
@@ -364,7 +367,7 @@ class Core:
             if taken:
                 self.redirects[self.step_count + 3] = s1_f3 & 0xFF
         elif s1_op == 21:
-            store = (self.scalars[s1_f1] & 0xFF, vs)
+            store = (self.scalars[s1_f1] % self.scratchpad_words, vs)
         elif s1_op == 22:
             scalar_writes.append((s1_f1, max(x[0] for x in vs)))
         elif s1_op == 23:
@@ -394,7 +397,7 @@ class Core:
                 t += modulus
             scalar_writes.append((s2_f1, to_signed(t)))
         elif s2_op == 17:
-            load = self.scalars[s2_f2] & 0xFF
+            load = self.scalars[s2_f2] % self.scratchpad_words
             if s2_f1 >= 4:
                 self.pending.setdefault(self.step_count + 1, []).append(
                     (RANK_LOAD, s2_f1, self.scratchpad[load]))

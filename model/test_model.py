@@ -171,6 +171,11 @@ def test_write_priority():
 
 def test_scratchpad_and_index():
     print("scratchpad, sample index and stat")
+    for lanes in (2, 4):
+        scratchpad_and_index(lanes)
+
+
+def scratchpad_and_index(lanes):
     source = """
         addi r1, r0, #4           | addi r2, r0, #6
         pinld v1.0
@@ -183,12 +188,47 @@ def test_scratchpad_and_index():
         report r3, r4
         report r5, r6
     """ + END
-    samples = [(10, 0)] * 4 + [(20, 0)] * 4
-    core = run(source, samples)
+    samples = [(10, 0)] * lanes + [(20, 0)] * lanes
+    core = run(source, samples, lanes=lanes)
     got = fields(core)
-    check("load reads the old word, one freeze", got[0], (2, 10))
-    check("load after store, index of two vectors", got[1], (20, 8))
-    check("report word carries the sample index", core.reports[0] >> 32, 8)
+    check("load reads the old word, one freeze (%d lanes)" % lanes, got[0], (2, 10))
+    check("load after store, index of two vectors (%d lanes)" % lanes, got[1], (20, 2 * lanes))
+    check("report word carries the sample index (%d lanes)" % lanes, core.reports[0] >> 32, 2 * lanes)
+
+
+# 4 KB at every lane count: 512 vectors at two lanes, 256 at four, 128 at eight
+def test_scratchpad_depth():
+    print("scratchpad depth and address wrap")
+    for lanes, depth in ((2, 512), (4, 256), (8, 128)):
+        core = misima.Core(lanes)
+        check("%d vectors at %d lanes" % (depth, lanes), (core.scratchpad_words, len(core.scratchpad)),
+              (depth, depth))
+
+    source = """
+        addi r1, r0, #256         | addi r2, r0, #{top}
+        addi r5, r0, #5           | addi r6, r0, #6
+        addi r7, r0, #7           | addi r8, r0, #{depth}
+        spread v1.0, r5, r0       | addi r10, r0, #-1
+        spread v1.1, r6, r0
+        spread v1.2, r7, r0
+        vstore r0, v1.0
+        vstore r1, v1.1
+        vstore r2, v1.2           | modi r9, r2, r8, #1
+        vload v2.0, r0
+        vload v2.1, r1
+        vload v2.2, r10
+        rgrep r11, v2.0, #0
+        rgrep r12, v2.1, #0
+        rgrep r13, v2.2, #0
+        report r11, r12
+        report r13, r9
+    """ + END
+
+    # Address 256 is its own vector at two lanes and wraps onto 0 at four
+    for lanes, depth, low in ((2, 512, 5), (4, 256, 6)):
+        got = fields(run(source.format(top=depth - 1, depth=depth), lanes=lanes))
+        check("vectors 0 and 256 at %d lanes" % lanes, got[0], (low, 6))
+        check("address -1 and modi wrap at %d" % depth, got[1], (7, 0))
 
 
 def test_parser():
@@ -304,7 +344,7 @@ def test_lanes():
 
 def main():
     for test in (test_complex_multiply, test_running_sum, test_modi, test_branches, test_write_priority,
-                 test_scratchpad_and_index, test_parser, test_flush, test_trace, test_lanes):
+                 test_scratchpad_and_index, test_scratchpad_depth, test_parser, test_flush, test_trace, test_lanes):
         try:
             test()
         except (misima.ModelError, asm.AsmError, IndexError) as error:

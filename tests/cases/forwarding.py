@@ -9,7 +9,6 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import asm  # noqa: E402
 import misima  # noqa: E402
 
-LANES = 4
 SLOTS = ("V1", "V2", "V3", "S1", "S2")
 SOURCES = ("spread", "V1", "V2", "V3", "load", "pinld")
 LATENCY = {"spread": 1, "V1": 1, "V2": 1, "pinld": 1, "load": 2, "V3": 3}
@@ -63,7 +62,8 @@ def vector_code(name):
 
 
 class Program:
-    def __init__(self):
+    def __init__(self, lanes):
+        self.lanes = lanes
         self.bundles = []
         self.cursor = 0
         self.pending = []
@@ -87,8 +87,8 @@ class Program:
 
     # Rotate lanes and parts so that every lane and both parts are read
     def component(self):
-        lane = self.greps % LANES
-        part = (self.greps // LANES) % 2
+        lane = self.greps % self.lanes
+        part = (self.greps // self.lanes) % 2
         return lane, part
 
     def grep_at(self, index, register, probe):
@@ -196,9 +196,9 @@ def second_part(program, register, source):
         program.grep_stored(due + 3, address, stored)
 
 
-def build(register_file):
+def build(register_file, lanes):
     register = "v%d.0" % register_file
-    program = Program()
+    program = Program(lanes)
     program.bundles = setup_bundles(SETUP.format(x=register, step=STEP_V1))
     program.cursor = len(program.bundles)
     for source in SOURCES:
@@ -233,10 +233,10 @@ def transformed(value, transform):
 
 
 # Step the model and check that every report half shows what its reader is meant to see
-def check(register_file, program, text):
+def check(register_file, program, text, samples):
     bundles = asm.assemble_text(text, name="forward_%d" % register_file)
-    machine = misima.Misima(LANES)
-    machine.feed_words(misima.program_packet(bundles) + misima.sample_packets(PINLD_SAMPLES))
+    machine = misima.Misima(program.lanes)
+    machine.feed_words(misima.program_packet(bundles) + misima.sample_packets(samples))
     core = machine.core
     history = []
     while not core.halted:
@@ -270,19 +270,23 @@ def check(register_file, program, text):
     return len(halves)
 
 
-def generate(register_file):
-    program = build(register_file)
+def generate(register_file, lanes=4):
+    program = build(register_file, lanes)
     text = "; Forwarding of every source into file %d, read by every reader\n" % register_file
     text += program.text()
-    check(register_file, program, text)
-    return text, list(PINLD_SAMPLES)
+
+    # Send two vectors, one for each pinld
+    samples = PINLD_SAMPLES[:2 * lanes]
+    check(register_file, program, text, samples)
+    return text, samples
 
 
 def main():
     parser = argparse.ArgumentParser(description="Print the forwarding program of one vector register file.")
     parser.add_argument("register_file", type=int, choices=(1, 2, 3))
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4)
     args = parser.parse_args()
-    text, _ = generate(args.register_file)
+    text, _ = generate(args.register_file, args.lanes)
     sys.stdout.write(text)
     return 0
 

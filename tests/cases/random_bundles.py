@@ -178,13 +178,13 @@ def source_text(seed, bundles):
     return "\n".join(lines) + "\n"
 
 
-def run(bundles, parameters, seed):
+def run(bundles, parameters, seed, lanes):
     words = misima.parameter_packet(parameters)
     words += misima.program_packet(asm.assemble_text(source_text(seed, bundles)))
-    return misima.run_stream(words, record_events=True, max_bundles=4 * PROGRAM_WORDS)
+    return misima.run_stream(words, lanes, record_events=True, max_bundles=4 * PROGRAM_WORDS)
 
 
-def generate(seed):
+def generate(seed, lanes=4):
     rng = random.Random(seed)
     parameters = [rng.randrange(-32768, 32768) for _ in range(16)]
     head = prologue(rng)
@@ -196,7 +196,7 @@ def generate(seed):
     # Drop stat reads that would see an event of their own bundle, which the
     # specification leaves open, and repeat while the change moves others
     for _ in range(20):
-        core = run(bundles, parameters, seed)
+        core = run(bundles, parameters, seed, lanes)
         changed = False
         for address, _, broadcast, bank in core.events:
             bundle = bundles[address]
@@ -216,8 +216,9 @@ def generate(seed):
 def main():
     parser = argparse.ArgumentParser(description="Print a random bundle program.")
     parser.add_argument("seed", type=int)
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4)
     args = parser.parse_args()
-    text, parameters = generate(args.seed)
+    text, parameters = generate(args.seed, args.lanes)
     sys.stdout.write("; parameters %s\n" % " ".join(str(value) for value in parameters))
     sys.stdout.write(text)
     return 0

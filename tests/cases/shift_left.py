@@ -5,10 +5,8 @@ import argparse
 import random
 import sys
 
-LANES = 4
 SHIFTS = 16
 RESULTS = ("v1.1", "v1.2")
-BUNDLES_PER_RESULT = 3 * LANES
 
 
 # Values on both sides of every saturation bound, and a few others of both signs
@@ -22,12 +20,12 @@ def shift_values():
 
 
 # Vector j holds value j + p in position p, so every value visits every lane and part
-def samples():
+def samples(lanes):
     values = shift_values()
     count = len(values)
     result = []
     for vector in range(count):
-        for lane in range(LANES):
+        for lane in range(lanes):
             result.append((values[(vector + 2 * lane) % count], values[(vector + 2 * lane + 1) % count]))
     return result
 
@@ -38,7 +36,7 @@ def bundle_text(bundle):
     return "        " + " | ".join("%s: %s" % (slot, text) for slot, text in sorted(bundle.items()))
 
 
-def generate(slot):
+def generate(slot, lanes=4):
     source = "v1.0" if slot == "V1" else "v2.0"
     results = RESULTS if slot == "V1" else ("v2.1", "v2.2")
     bundles = [{"S2": "pinld %s" % source}, {slot: "vlsl %s, %s, #0" % (results[0], source)}]
@@ -46,7 +44,7 @@ def generate(slot):
     # Report every lane of each shift; the next shift goes to the other register
     for shift in range(SHIFTS):
         result = results[shift % 2]
-        for lane in range(LANES):
+        for lane in range(lanes):
             bundles.append({"S1": "rgrep r1, %s, #%d" % (result, lane)})
             bundles.append({"S1": "igrep r2, %s, #%d" % (result, lane)})
             bundles.append({"S1": "report r1, r2"})
@@ -58,16 +56,17 @@ def generate(slot):
 
     lines = ["; Saturating left shift in %s, every amount on every lane" % slot, "loop:"]
     lines.extend(bundle_text(bundle) for bundle in bundles)
-    return "\n".join(lines) + "\n", samples()
+    return "\n".join(lines) + "\n", samples(lanes)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Print the left-shift program of one vector slot.")
     parser.add_argument("slot", choices=("V1", "V2"))
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=4)
     args = parser.parse_args()
-    text, inputs = generate(args.slot)
+    text, inputs = generate(args.slot, args.lanes)
     sys.stdout.write(text)
-    print("; %d vectors" % (len(inputs) // LANES))
+    print("; %d vectors" % (len(inputs) // args.lanes))
     return 0
 
 
