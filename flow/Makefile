@@ -171,12 +171,16 @@ signoff-early: early
 	cd $(ROOT) && $(SIGNOFF) run signoff/misima_sync.toml --early build/flow/7_detail.def
 
 # The floorplan check must fail on a copy of the placed DEF with a scratchpad macro turned
+TURNED_MACRO ?= u_scratchpad.u_bank0_low.u_macro
+TURNED_ORIENT ?= FN
+TURNED_SAYS ?= FAIL u_scratchpad.u_bank0_low.u_macro (low half) is MY
+
 check-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl
 	@mkdir -p $(BUILD)/fault
-	sed '/u_scratchpad.u_bank0_low.u_macro / s/) FN ;/) N ;/' $(BUILD)/7_detail.def > $(BUILD)/fault/turned_macro.def
+	sed '/$(TURNED_MACRO) / s/) $(TURNED_ORIENT) ;/) N ;/' $(BUILD)/7_detail.def > $(BUILD)/fault/turned_macro.def
 	! START_DEF=$(BUILD)/4_scan.def DEF=$(BUILD)/fault/turned_macro.def \
 		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl) > $(BUILD)/fault/check.log 2>&1
-	grep '^FAIL u_scratchpad.u_bank0_low.u_macro (low half) is MY' $(BUILD)/fault/check.log
+	grep -F '$(TURNED_SAYS)' $(BUILD)/fault/check.log
 
 # The floorplan check must fail on a copy of the placed DEF with a spare flop stitched into a scan chain
 check-chain-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl $(ROOT)/tests/faults/spare_flop_chained.py

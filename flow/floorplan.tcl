@@ -60,11 +60,10 @@ proc place {inst x y orient} {
     puts [format "floorplan: %-40s %-18s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orient $x $y]
 }
 
-set scratch [macros_of fakeram7_128x64]
-set program_low [macros_of fakeram_256x64]
-set program_high [macros_of fakeram7_256x32]
-if {[llength $scratch] != 4 || [llength $program_low] != 1 || [llength $program_high] != 1} {
-    error "expected four scratchpad macros and one of each program macro, found [llength $macros] macros"
+dict for {master count} $macro_counts {
+    if {[llength [macros_of $master]] != $count} {
+        error "expected $count macros of $master, found [llength [macros_of $master]] of [llength $macros] macros"
+    }
 }
 
 # Each macro on its site from the settings: lower-left corner in um and orientation
@@ -80,13 +79,13 @@ foreach inst $macros {
     place $inst $x $y $orient
 }
 
-# Macros along the north edge, flush with it, and along the south edge
+# Macros along the edges, flush with them, or on the north edge within one M4 track (0.048 um) of it
 proc edge_macros {edge} {
     set found {}
     set die [[ord::get_db_block] getDieArea]
     foreach inst $::macros {
         set box [$inst getBBox]
-        if {($edge eq "north" && [$box yMax] == [$die yMax]) || ($edge eq "south" && [$box yMin] == [$die yMin])
+        if {($edge eq "north" && [$box yMax] > [$die yMax] - [um 0.048] && [$box yMax] <= [$die yMax]) || ($edge eq "south" && [$box yMin] == [$die yMin])
             || ($edge eq "west" && [$box xMin] == [$die xMin]) || ($edge eq "east" && [$box xMax] == [$die xMax])} {
             lappend found $inst
         }
@@ -106,14 +105,6 @@ foreach inst $north_macros {
 }
 if {$bank_east > $width - $keepout_width + 1e-6} {
     error [format "the north macros end at %.2f um, past the keep-out at %.2f um" $bank_east [expr {$width - $keepout_width}]]
-}
-
-# East end of the south macros in the west half, which the scan inputs must clear
-set program_east 0
-foreach inst [edge_macros south] {
-    if {[[$inst getBBox] xMin] < [um [expr {$width / 2}]]} {
-        set program_east [expr {max($program_east, [um_of [[$inst getBBox] xMax]])}]
-    }
 }
 
 # Free span of the west edge between the macros on it, less their halos
@@ -143,8 +134,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [um $keepout_x] [um $keepout_y] [um $width] [um $height]
 }
 
-# Block the sliver between the east bank and the keep-out
-if {$bank_east < $keepout_x} {
+# Block the sliver between the east bank and the keep-out, where the settings ask for it
+if {$bank_east < $keepout_x && $block_sliver} {
     create_blockage -region [list $bank_east $scratch_y $keepout_x $height]
 }
 
@@ -176,7 +167,7 @@ proc trim_rows {x0 y0 x1 y1} {
     }
 }
 trim_rows $keepout_x $keepout_y $width $height
-if {$bank_east < $keepout_x} {
+if {$bank_east < $keepout_x && $block_sliver} {
     trim_rows $bank_east $scratch_y $keepout_x $height
 }
 
@@ -236,17 +227,26 @@ place_edge_pins [concat in_valid in_first in_ready [bus in_data 64]] west {*}$we
 # East report stream below the keep-out
 place_edge_pins [concat rpt_valid rpt_trigger rpt_ready [bus rpt_data 64]] east $macro_halo [expr {$keepout_y - $macro_halo}] $east_pin_pitch
 
-# South test and clock pins
+# South test and clock pins, about the middle of the edge unless the settings place them
 set middle [expr {$width / 2}]
-place_edge_pins {clk rst_n} south [expr {$middle - 1}] [expr {$middle + 1}] $south_pin_pitch
-place_edge_pins scan_en south [expr {$middle - 4}] [expr {$middle - 4}] $south_pin_pitch
+if {![info exists clock_pin_x]} {
+    set clock_pin_x $middle
+    set scan_in_east [expr {$middle - 8}]
+    set scan_out_west [expr {$middle + 8}]
+}
+place_edge_pins {clk rst_n} south [expr {$clock_pin_x - 1}] [expr {$clock_pin_x + 1}] $south_pin_pitch
+place_edge_pins scan_en south [expr {$clock_pin_x - 4}] [expr {$clock_pin_x - 4}] $south_pin_pitch
 set scan_span [expr {7 * $south_pin_pitch}]
-set scan_in_east [expr {$middle - 8}]
-if {$scan_in_east - $scan_span < $program_east} {
-    error "scan_in pins would lie over the program memory"
+foreach {group west east} [list scan_in [expr {$scan_in_east - $scan_span}] $scan_in_east \
+        scan_out $scan_out_west [expr {$scan_out_west + $scan_span}] clk [expr {$clock_pin_x - 4}] [expr {$clock_pin_x + 1}]] {
+    foreach inst [edge_macros south] {
+        if {[um_of [[$inst getBBox] xMin]] - $macro_halo < $east && [um_of [[$inst getBBox] xMax]] + $macro_halo > $west} {
+            error "$group pins would lie over [$inst getName]"
+        }
+    }
 }
 place_edge_pins [bus scan_in 8] south [expr {$scan_in_east - $scan_span}] $scan_in_east $south_pin_pitch
-place_edge_pins [bus scan_out 8] south [expr {$middle + 8}] [expr {$middle + 8 + $scan_span}] $south_pin_pitch
+place_edge_pins [bus scan_out 8] south $scan_out_west [expr {$scan_out_west + $scan_span}] $south_pin_pitch
 
 # Check the macros: legal places and orientations, no overlap
 set core [$block getCoreArea]
@@ -254,8 +254,8 @@ set faults 0
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
-    if {[$inst getOrient] ni {R0 MY}} {
-        puts "illegal macro: $name is [$inst getOrient], not R0 or MY"
+    if {[$inst getOrient] ni $macro_orients} {
+        puts "illegal macro: $name is [$inst getOrient], not one of $macro_orients"
         incr faults
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

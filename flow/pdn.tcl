@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $via_cut_pitch M
 
 # Drop the M5 straps onto the macros' M4 supply pins
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64 fakeram_256x64 fakeram7_256x32} \
-    -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -orient $macro_orients -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

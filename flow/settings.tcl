@@ -34,6 +34,11 @@ set macro_sites {
     u_fetch.u_program_low.u_macro     {0.0 0.0 MY}
     u_fetch.u_program_high.u_macro    {35.12 0.0 R0}
 }
+set macro_counts {fakeram7_128x64 4 fakeram_256x64 1 fakeram7_256x32 1}
+set macro_orients {R0 MY}
+# Scratchpad as four half-bank macros, with the sliver between the east bank and the keep-out blocked for cells
+set scratch_plan halves
+set block_sliver 1
 # Channel width between two facing macros that the floorplan check holds, in um
 set channel_band {16.0 20.0}
 set row_min_width 14.0

@@ -161,10 +161,10 @@ foreach row [$block getRows] {
 check {$short == 0} "no row is shorter than $row_min_width um ($short found)"
 
 # Macros in their places: orientation, edges, channels
-proc macros_of {master} {
+proc macros_of {master {pattern *}} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
             lappend found $inst
         }
     }
@@ -180,50 +180,108 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-        check {[$inst getOrient] in {R0 MY}} "[$inst getName] is [$inst getOrient], R0 or MY keeps its pin edge upright"
+        check {[$inst getOrient] in $macro_orients} \
+            "[$inst getName] is [$inst getOrient], [join $macro_orients { or }] keeps its pin edge upright"
         check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "[$inst getName] is fixed"
     }
 }
-check {[llength $macros] == 6} "six macros ([llength $macros])"
-
-set scratch [macros_of fakeram7_128x64]
-check {[llength $scratch] == 4} "four scratchpad macros"
-set banks {}
-foreach inst $scratch {
-    set name [$inst getName]
-    if {![regexp {bank[_]?(\d)} $name -> bank] || ![regexp {(low|high)} $name -> half]} {
-        fail "cannot tell bank and half of $name"
-        continue
-    }
-    dict set banks $bank $half $inst
-    check {[near [y1 $inst] $height]} "$name is flush with the north edge"
-    check {[x1 $inst] <= [lindex $keepout 0] + 0.001} "$name lies west of the keep-out"
-    set wanted [expr {$half eq "low" ? "MY" : "R0"}]
-    check {[$inst getOrient] eq $wanted} "$name ($half half) is $wanted"
+set planned 0
+dict for {master count} $macro_counts {
+    incr planned $count
 }
-set bank_east 0
-dict for {bank halves} $banks {
-    if {![dict exists $halves low] || ![dict exists $halves high]} {
-        fail "bank $bank lacks a half"
-        continue
-    }
-    set low [dict get $halves low]
-    set high [dict get $halves high]
-    set channel [expr {[x0 $high] - [x1 $low]}]
-    check {$channel >= [lindex $channel_band 0] && $channel <= [lindex $channel_band 1]} \
-        [format "bank %s halves face a %.2f um channel" $bank $channel]
-    set bank_east [expr {max($bank_east, [x1 $high])}]
-}
-check {[near [x0 [dict get $banks 0 low]] 0]} "bank 0 is flush with the west edge"
+set count_words {4 four 6 six}
+check {[llength $macros] == $planned} "[dict get $count_words $planned] macros ([llength $macros])"
 
-set program_low [lindex [macros_of fakeram_256x64] 0]
-set program_high [lindex [macros_of fakeram7_256x32] 0]
-check {[$program_low getOrient] eq "MY" && [near [x0 $program_low] 0] && [near [y0 $program_low] 0]} \
-    "program memory bits 63:0 is MY in the south-west corner"
-set channel [expr {[x0 $program_high] - [x1 $program_low]}]
-check {[$program_high getOrient] eq "R0" && [near [y0 $program_high] 0] && $channel >= [lindex $channel_band 0]
-    && $channel <= [lindex $channel_band 1]} \
-    [format "program memory bits 95:64 is R0 and faces a %.2f um channel" $channel]
+if {$scratch_plan eq "halves"} {
+    # Four half-bank macros, each bank's halves facing a channel, and the program pair in the south-west corner
+    set scratch [macros_of fakeram7_128x64]
+    check {[llength $scratch] == 4} "four scratchpad macros"
+    set banks {}
+    foreach inst $scratch {
+        set name [$inst getName]
+        if {![regexp {bank[_]?(\d)} $name -> bank] || ![regexp {(low|high)} $name -> half]} {
+            fail "cannot tell bank and half of $name"
+            continue
+        }
+        dict set banks $bank $half $inst
+        check {[near [y1 $inst] $height]} "$name is flush with the north edge"
+        check {[x1 $inst] <= [lindex $keepout 0] + 0.001} "$name lies west of the keep-out"
+        set wanted [expr {$half eq "low" ? "MY" : "R0"}]
+        check {[$inst getOrient] eq $wanted} "$name ($half half) is $wanted"
+    }
+    set bank_east 0
+    dict for {bank halves} $banks {
+        if {![dict exists $halves low] || ![dict exists $halves high]} {
+            fail "bank $bank lacks a half"
+            continue
+        }
+        set low [dict get $halves low]
+        set high [dict get $halves high]
+        set channel [expr {[x0 $high] - [x1 $low]}]
+        check {$channel >= [lindex $channel_band 0] && $channel <= [lindex $channel_band 1]} \
+            [format "bank %s halves face a %.2f um channel" $bank $channel]
+        set bank_east [expr {max($bank_east, [x1 $high])}]
+    }
+    check {[dict exists $banks 0 low] && [near [x0 [dict get $banks 0 low]] 0]} "bank 0 is flush with the west edge"
+
+    set program_low [lindex [macros_of fakeram_256x64 u_fetch.*] 0]
+    set program_high [lindex [macros_of fakeram7_256x32 u_fetch.*] 0]
+    check {[$program_low getOrient] eq "MY" && [near [x0 $program_low] 0] && [near [y0 $program_low] 0]} \
+        "program memory bits 63:0 is MY in the south-west corner"
+    set channel [expr {[x0 $program_high] - [x1 $program_low]}]
+    check {[$program_high getOrient] eq "R0" && [near [y0 $program_high] 0] && $channel >= [lindex $channel_band 0]
+        && $channel <= [lindex $channel_band 1]} \
+        [format "program memory bits 95:64 is R0 and faces a %.2f um channel" $channel]
+} else {
+    # Two whole-bank macros facing one channel in the north-west corner, flipped about x, and the program pair on
+    # the south edge east of them
+    set scratch {}
+    foreach inst $macros {
+        if {[string match u_scratchpad.* [$inst getName]]} {
+            lappend scratch $inst
+        }
+    }
+    check {[llength $scratch] == 2} "two scratchpad macros ([llength $scratch])"
+    set banks {}
+    foreach inst $scratch {
+        set name [$inst getName]
+        if {![regexp {bank(\d)} $name -> bank]} {
+            fail "cannot tell the bank of $name"
+            continue
+        }
+        dict set banks $bank $inst
+        check {[y1 $inst] <= $height + 0.001 && [y1 $inst] > $height - 0.048} \
+            "$name lies within one M4 track of the north edge"
+        check {[x1 $inst] <= [lindex $keepout 0] + 0.001} "$name lies west of the keep-out"
+        set wanted [expr {$bank == 0 ? "R180" : "MX"}]
+        check {[$inst getOrient] eq $wanted} "$name (bank $bank) is $wanted, its pins facing the channel at its south end"
+    }
+    set bank_east 0
+    if {[dict exists $banks 0] && [dict exists $banks 1]} {
+        set channel [expr {[x0 [dict get $banks 1]] - [x1 [dict get $banks 0]]}]
+        check {$channel >= [lindex $channel_band 0] && $channel <= [lindex $channel_band 1]} \
+            [format "the two banks face a %.2f um channel" $channel]
+        check {[near [x0 [dict get $banks 0]] 0]} "bank 0 is flush with the west edge"
+        set bank_east [x1 [dict get $banks 1]]
+    } else {
+        fail "a bank has no macro"
+    }
+
+    set program_low [lindex [macros_of fakeram_256x64 u_fetch.*] 0]
+    set program_high [lindex [macros_of fakeram7_256x32 u_fetch.*] 0]
+    if {$program_low eq "" || $program_high eq ""} {
+        fail "a program macro is missing"
+    } else {
+        set channel [expr {[x0 $program_high] - [x1 $program_low]}]
+        check {[$program_low getOrient] eq "MY" && [near [y0 $program_low] 0]
+            && [x0 $program_low] >= $bank_east + 2 * $macro_halo - 0.001} \
+            [format "program memory bits 63:0 is MY on the south edge, %.2f um east of the scratchpad" \
+                [expr {[x0 $program_low] - $bank_east}]]
+        check {[$program_high getOrient] eq "R0" && [near [y0 $program_high] 0] && $channel >= [lindex $channel_band 0]
+            && $channel <= [lindex $channel_band 1]} \
+            [format "program memory bits 95:64 is R0 and faces a %.2f um channel" $channel]
+    }
+}
 
 # Every macro on the site that the settings plan for it
 set off_site 0
@@ -252,15 +310,17 @@ foreach inst $macros {
     }
 }
 
-# The sliver between the east bank and the keep-out
-set sliver [list $bank_east [y0 [dict get $banks 0 low]] [lindex $keepout 0] $height]
-set blocked 0
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [covers [$blockage getBBox] {*}$sliver]} {
-        set blocked 1
+# The sliver between the east bank and the keep-out, where the settings block it
+if {$block_sliver && [dict exists $banks 0 low]} {
+    set sliver [list $bank_east [y0 [dict get $banks 0 low]] [lindex $keepout 0] $height]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [covers [$blockage getBBox] {*}$sliver]} {
+            set blocked 1
+        }
     }
+    check {[lindex $sliver 2] - [lindex $sliver 0] < 0.01 || $blocked} "the sliver beside the keep-out is blocked for cells"
 }
-check {[lindex $sliver 2] - [lindex $sliver 0] < 0.01 || $blocked} "the sliver beside the keep-out is blocked for cells"
 
 # Pins on their sides and layers, in bus order
 proc pin_place {name} {
@@ -290,6 +350,7 @@ foreach bterm [$block getBTerms] {
         lappend ports [$bterm getName]
     }
 }
+set clock_x [expr {[info exists clock_pin_x] ? $clock_pin_x : $width / 2}]
 set misplaced 0
 foreach name $ports {
     set place [pin_place $name]
@@ -315,8 +376,8 @@ foreach name $ports {
         puts "  $name is not in the east half"
         incr misplaced
     }
-    if {$name in {clk rst_n} && abs($x - $width / 2) > 0.05 * $width} {
-        puts "  $name is not at the middle of the south edge"
+    if {$name in {clk rst_n} && abs($x - $clock_x) > 0.05 * $width} {
+        puts [format "  %s is not within 5%% of the width of %.2f um on the south edge" $name $clock_x]
         incr misplaced
     }
 }
