@@ -85,11 +85,12 @@ flow-ci:
 early:
 	$(MAKE) -C flow signoff-early
 
-# The release's jobs share one build folder and run in turn, beside the grade's and the compact outline's
+# The release's jobs share one build folder and run in turn, beside the grade's, the compact outline's and the
+# derivative's
 ci: tools-check model-test vectors-check
-	$(MAKE) -j 3 ci-release ci-grade ci-compact
+	$(MAKE) -j 4 ci-release ci-grade ci-compact ci-lanes2
 
-.PHONY: ci-release ci-grade ci-compact
+.PHONY: ci-release ci-grade ci-compact ci-lanes2
 ci-release:
 	$(MAKE) -j 1 function flow-ci early eco1-function
 
@@ -98,6 +99,9 @@ ci-grade:
 
 ci-compact:
 	$(MAKE) -j 1 compact-lock compact-early
+
+ci-lanes2:
+	$(MAKE) -j 1 lanes2-lock lanes2-early
 
 # Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
 layout:
@@ -212,11 +216,61 @@ compact-drc-windows: compact-layout
 compact-early: compact-source
 	$(COMPACT) compact_early
 
-# Pass SIGNOFF_FLAGS=--record to record the run. The four builds are independent and may run side by side
-# (make -j 4 signoff-builds).
+# The two-lane derivative: release 1.2's patched source with the derivative's own patches at two lanes, laid out on
+# its own outline with release 1.1's pins
+LANES2 := $(MAKE) -C flow -f lanes2.mk
+LANES2_SIM := RTL_FILES=build/lanes2/src/files.f SIM=build/lanes2/sim SIM_FLAGS=+vectors=build/lanes2/src/tests/vectors \
+	BENCH_FILES="build/lanes2/src/tb/misima_sync_tb.sv build/lanes2/src/tb/core_monitor.sv"
+
+.PHONY: lanes2-source lanes2-lock lanes2-function lanes2-sim lanes2-fourstate lanes2-recheck-bench lanes2-bench-faults \
+	lanes2-layout lanes2-views lanes2-drc-windows lanes2-early
+
+lanes2-source:
+	$(LANES2) lanes2_source
+
+lanes2-lock: lanes2-source
+	signoff run signoff/misima_sync_lanes2.toml --only lock
+
+lanes2-function: lanes2-source
+	signoff run signoff/misima_sync_lanes2.toml --only lock,design,bench
+
+lanes2-sim: lanes2-source
+	$(MAKE) sim $(LANES2_SIM)
+
+lanes2-fourstate: lanes2-source
+	$(MAKE) sim-fourstate $(LANES2_SIM)
+
+# Bench of the derivative's copy as it stands, without making the copy again, for a fault planted in it
+lanes2-recheck-bench:
+	$(MAKE) sim $(LANES2_SIM) SIM=build/lanes2/recheck_sim
+
+# Planted bench faults on the derivative's bench, run from a copy of its source as eco1-bench-faults does
+LANES2_BENCH_ROOT := build/lanes2/bench_root
+
+lanes2-bench-faults: lanes2-source
+	rm -rf $(LANES2_BENCH_ROOT)
+	mkdir -p $(LANES2_BENCH_ROOT)
+	cp -r build/lanes2/src/. $(LANES2_BENCH_ROOT)
+	cp -r Makefile tools $(LANES2_BENCH_ROOT)
+	$(LANES2_BENCH_ROOT)/tests/faults/bench_faults.sh $(CURDIR)/build/lanes2/bench_faults
+
+lanes2-layout: lanes2-source
+	$(LANES2) lanes2
+
+lanes2-views: lanes2-layout views
+	$(LANES2) -j 3 lanes2_views
+
+lanes2-drc-windows: lanes2-layout
+	$(LANES2) check_drc_windows
+
+lanes2-early: lanes2-source
+	$(LANES2) lanes2_early
+
+# Pass SIGNOFF_FLAGS=--record to record the run. The five builds are independent and may run side by side
+# (make -j 5 signoff-builds).
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-builds release-builds eco1-builds grade-builds compact-builds
+.PHONY: signoff-builds release-builds eco1-builds grade-builds compact-builds lanes2-builds
 release-builds: layout views drc-windows sim-fourstate
 
 eco1-builds: release-builds eco1-layout eco1-views eco1-drc-windows eco1-fourstate
@@ -225,13 +279,16 @@ grade-builds: grade-layout grade-views grade-drc-windows grade-fourstate
 
 compact-builds: compact-layout compact-views compact-drc-windows compact-fourstate
 
-signoff-builds: eco1-builds grade-builds compact-builds
+lanes2-builds: lanes2-layout lanes2-views lanes2-drc-windows lanes2-fourstate
+
+signoff-builds: eco1-builds grade-builds compact-builds lanes2-builds
 
 signoff: signoff-builds
 	signoff run signoff/misima_sync.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_eco1.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_1ghz.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_compact.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/misima_sync_lanes2.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/sim
