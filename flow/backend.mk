@@ -201,9 +201,12 @@ recheck-reset-xcheck: | $(SIM)/cells.v
 
 # Delay the clock of one SRAM in the final database, for the skew check's planted fault. This rewrites the final
 # database, so run it only on a copy of the build.
+# The SRAM whose clock the fault delays
+FAULT_SRAM ?= u_scratchpad.u_bank1_high.u_macro
+
 fault-sram-clock: | $(LIBS_SS) $(LIBS_MACRO)
 	@$(call present,$(BUILD)/$(FINAL).odb)
-	STAGE=$(FINAL) $(call layout_script,$(ROOT)/tests/faults/late_sram_clock.tcl,fault_sram_clock)
+	FAULT_SRAM=$(FAULT_SRAM) STAGE=$(FINAL) $(call layout_script,$(ROOT)/tests/faults/late_sram_clock.tcl,fault_sram_clock)
 
 # OpenROAD's router check of the final DEF in tiles, with what the GDS holds at each marker (run 10)
 router_drc: $(BUILD)/$(FINAL).odb $(BUILD)/misima_sync.gds $(SCRIPTS)/router_drc.tcl $(SCRIPTS)/router_drc_summary.py

@@ -28,8 +28,8 @@ LANES := 2
 VIEW_LIMITS := $(ROOT)/signoff/misima_sync_lanes2.limits.toml
 PIN_PLAN_REFERENCE := $(ROOT)/build/views/misima_sync.lef
 
-# The router's timing model reads the setup of in_valid up to 7.0 ps better than the routed design, so the views pad
-# it to the routed design's figure
+# Where the router's timing model reads a port's setup better than the routed design, the views pad it to the routed
+# design's figure
 VIEW_GUARD := 1
 
 # The floorplan check's fault turns scratchpad bank 0 from R180 to R0
@@ -37,8 +37,11 @@ TURNED_MACRO := u_scratchpad.g_whole.u_bank0.u_macro
 TURNED_ORIENT := S
 TURNED_SAYS := FAIL u_scratchpad.g_whole.u_bank0.u_macro (bank 0) is R180
 
-# The drc check cuts this die into 14 x 10 windows
-DRC_GRID := 14x10
+# The late SRAM clock fault delays scratchpad bank 1
+FAULT_SRAM := u_scratchpad.g_whole.u_bank1.u_macro
+
+# The drc check cuts this die into 12 x 8 windows
+DRC_GRID := 12x8
 
 # The period check's fault reads the constraints against the limits of the 1.0 GHz grade, whose period differs
 PERIOD_FAULT_LIMITS := $(ROOT)/signoff/misima_sync_1ghz.limits.toml

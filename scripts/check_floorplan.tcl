@@ -253,8 +253,8 @@ if {$scratch_plan eq "halves"} {
         check {[y1 $inst] <= $height + 0.001 && [y1 $inst] > $height - 0.048} \
             "$name lies within one M4 track of the north edge"
         check {[x1 $inst] <= [lindex $keepout 0] + 0.001} "$name lies west of the keep-out"
-        set wanted [expr {$bank == 0 ? "R180" : "MX"}]
-        check {[$inst getOrient] eq $wanted} "$name (bank $bank) is $wanted, its pins facing the channel at its south end"
+        set wanted [lindex [expr {[info exists scratch_orients] ? $scratch_orients : {R180 MX}}] $bank]
+        check {[$inst getOrient] eq $wanted} "$name (bank $bank) is $wanted, its pins facing the channel"
     }
     set bank_east 0
     if {[dict exists $banks 0] && [dict exists $banks 1]} {

@@ -38,6 +38,15 @@ def marker_centre(text):
     return (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
 
 
+def rule_name(text):
+    # The deck names one rule with its name twice and its description ('X.S.7X.S.7 : Min. ... : 15nm')
+    name = text.split(" : ")[0].strip()
+    half = len(name) // 2
+    if len(name) % 2 == 0 and name[:half] == name[half:]:
+        name = name[:half]
+    return name
+
+
 def read_markers(path):
     root = ElementTree.parse(path).getroot()
 
@@ -48,7 +57,7 @@ def read_markers(path):
         if name is None:
             continue
         key = name.strip().strip("'").strip()
-        rule = key or (category.findtext("description") or "").split(":")[0].strip()
+        rule = rule_name(key) if key else (category.findtext("description") or "").split(":")[0].strip()
         if key in names and names[key] != rule:
             raise ValueError(f"{path}: two rules named '{key}'")
         names[key] = rule

@@ -113,7 +113,7 @@ needs = ["build/lanes2/views/*.lib", "build/lanes2/views/misima_sync.v", "build/
 
 [[fault]]
 name = "drc_window_spacing"
-build = "python3 tests/faults/drc_spacing.py --gds build/lanes2/flow/misima_sync.gds"
+build = "python3 tests/faults/drc_spacing.py --gds build/lanes2/flow/misima_sync.gds --x 110.0 --y 70.0"
 command = "make -C flow -f lanes2.mk recheck-drc-windows"
 says = "not stock: M3.S.1"
 needs = ["build/lanes2/flow/misima_sync.gds", "build/lanes2/stages/*.txt"]

@@ -10,16 +10,22 @@ set scratch_plan whole
 set block_sliver 0
 
 # Scratchpad pair in the north-west corner, flush with the north edge, each bank facing the channel. Both are
-# flipped about x, so that the address, enable and clock pins (38 to 42 um above the macro's base) lie at the
+# flipped about x unless a study candidate sets scratch_flipped to 0, so that the address, enable and clock pins (38 to 42 um above the macro's base) lie at the
 # channel's south end beside the load and store logic.
 set scratch_width 16.72
 set scratch_height 42.0
 
 # Flipped about x, the macro's M4 pins fall on the tracks (0.012 um plus steps of 0.048 um) only where its base lies
 # 0.024 um past a step, so the pair sits that much below the north edge on an outline of whole eight-row steps
+if {![info exists scratch_flipped]} {
+    set scratch_flipped 1
+}
 set scratch_y [expr {$core_height - $scratch_height}]
-set scratch_y [expr {$scratch_y - fmod($scratch_y - 0.024 + 1e-6, 0.048) + 1e-6}]
+if {$scratch_flipped} {
+    set scratch_y [expr {$scratch_y - fmod($scratch_y - 0.024 + 1e-6, 0.048) + 1e-6}]
+}
 set scratch_y [format %.3f $scratch_y]
+set scratch_orients [expr {$scratch_flipped ? {R180 MX} : {MY R0}}]
 set bank_east [expr {2 * $scratch_width + $scratch_channel}]
 
 # Program pair on the south edge east of the scratchpad's halo, facing its own channel, with the address and
@@ -30,8 +36,8 @@ if {$program_east > $core_width - 20.0} {
     error [format "the program pair ends at %.2f um, too near the east pins at %.2f um" $program_east $core_width]
 }
 set macro_sites [list \
-    u_scratchpad.g_whole.u_bank0.u_macro [list 0.0 $scratch_y R180] \
-    u_scratchpad.g_whole.u_bank1.u_macro [list [expr {$scratch_width + $scratch_channel}] $scratch_y MX] \
+    u_scratchpad.g_whole.u_bank0.u_macro [list 0.0 $scratch_y [lindex $scratch_orients 0]] \
+    u_scratchpad.g_whole.u_bank1.u_macro [list [expr {$scratch_width + $scratch_channel}] $scratch_y [lindex $scratch_orients 1]] \
     u_fetch.u_program_low.u_macro        [list $program_x 0.0 MY] \
     u_fetch.u_program_high.u_macro       [list [expr {$program_x + 16.72 + $program_channel}] 0.0 R0]]
 
@@ -54,7 +60,9 @@ lassign $spare_pitch pitch_x pitch_y
 set rows_up [expr {int(ceil(($core_height - $pitch_y) / $pitch_y)) + 1}]
 set origin_x [expr {0.054 * floor(fmod($core_width - $keepout_width - 0.1, $pitch_x) / 0.054 + 1e-9)}]
 if {$origin_x > $pitch_x / 2 || $core_width - $origin_x - $pitch_x * floor(($core_width - $origin_x) / $pitch_x) > $pitch_x / 2} {
-    error [format "a spare column west of the keep-out leaves an edge more than half a pitch from the grid (origin %.3f um)" $origin_x]
+    # No column fits west of the keep-out with both edges within half a pitch: keep the last column on the east edge
+    set columns [expr {int(ceil(($core_width - $pitch_x) / $pitch_x)) + 1}]
+    set origin_x [expr {0.054 * floor(min($pitch_x / 2, $core_width - ($columns - 1) * $pitch_x) / 0.054 + 1e-9)}]
 }
 set spare_origin [list [format %.3f $origin_x] \
     [format %.3f [expr {1.08 * floor(min($pitch_y / 2, $core_height - ($rows_up - 1) * $pitch_y) / 1.08 + 1e-9)}]]]

@@ -7,7 +7,7 @@ set_wire_values
 source $::env(FLOW)/route_repair.tcl
 set block [ord::get_db_block]
 
-set macro_name u_scratchpad.u_bank1_high.u_macro
+set macro_name $::env(FAULT_SRAM)
 set extra_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # Find the SRAM's clock pin and its buffer

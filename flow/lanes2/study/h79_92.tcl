@@ -1,4 +1,5 @@
-# Study candidate of the two-lane derivative: 79.92 um tall, release 1.1's placement and global-route settings
+# Study candidate of the two-lane derivative: 79.92 um tall, the scratchpad unflipped, release 1.1's placement and
+# global-route settings
 
 source [file join $::env(ROOT) flow settings.tcl]
 
@@ -7,6 +8,7 @@ set core_height 79.92
 set scratch_channel 14.6
 set program_channel 15.12
 set program_gap 4.0
+set scratch_flipped 0
 set row_min_width 10.0
 source [file join $::env(ROOT) flow lanes2 outline.tcl]
 set utilization 0.65
