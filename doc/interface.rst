@@ -4,7 +4,7 @@ Misima-SYNC interface
 
 ``misima_sync`` has one clock, one synchronous reset, the input stream on the west edge, the report stream on the
 east edge and the scan ports on the south edge. Every output comes straight from a register, except ``rpt_data``
-bits 33:32, which are tied to 0 at four lanes. The function behind these ports is given in the Misima-SYNC
+bits 33:32, which are tied to 0 at four lanes (only bit 32 at two lanes). The function behind these ports is given in the Misima-SYNC
 specification.
 
 Ports
@@ -119,6 +119,13 @@ The compact outline (specification, Compact outline) has release 1.2's function,
 ports in the same order on the same edges and layers; only their places differ, with the ``in_*`` pins at 0.336
 um (integration notes, Compact site). Every cycle seen at the ports is release 1.2's.
 
+The two-lane derivative (specification, Two-lane derivative) has release 1.2's ports, period and budgets, in the
+same order on the same edges and layers; their places differ (integration notes, Two-lane site). ``clk`` and
+``rst_n`` stand on the south edge about x = 46.04 um, west of the program memory, not at its middle. A vector is two
+samples, so a ``pinld`` takes one sample word and the sample index grows by two. The sample queue holds 8 samples
+(4 words) beside the input register's 2 words, so ``in_ready`` falls after 6 sample words that the core has not
+taken, against 10 at four lanes. The scratchpad holds 512 vectors at addresses 0 to 511.
+
 Handshakes
 ==========
 
@@ -127,7 +134,8 @@ register computed from the next state of the input path, so it already counts a 
 ``rpt_valid`` stays high, with ``rpt_data`` unchanged, until the word is taken.
 
 The sample index in ``rpt_data`` bits 63:32 always grows by whole vectors, so its low bits are 0. At four lanes
-``rpt_data`` bits 33:32 are tied to 0 inside the block and have no timing arc. The receiver can ignore them.
+``rpt_data`` bits 33:32 are tied to 0 inside the block and have no timing arc. The receiver can ignore them. At
+two lanes only bit 32 is tied; bit 33 is a register output and carries the index.
 
 Software-visible registers
 ==========================

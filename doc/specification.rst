@@ -19,8 +19,11 @@ Data formats
 
 Samples and every arithmetic value are 16-bit two's complement numbers in Q1.15. A complex sample holds its real
 part in bits 15:0 and its imaginary part in bits 31:16. A vector holds ``LANES`` complex samples, lane ``i`` in bits
-``32i+31:32i``, so a vector is 128 bits wide at the planned four lanes. ``LANES`` may be 2, 4 or 8, and the block is
-built with 4.
+``32i+31:32i``, so a vector is 128 bits wide at the planned four lanes. ``LANES`` may be 2, 4 or 8. The block is
+built with 4, and the two-lane derivative with 2 (Two-lane derivative).
+
+The scratchpad holds 4 KB at every lane count: 1024 / ``LANES`` vectors (512 at two lanes, 256 at four, 128 at
+eight), so a scratchpad address has A = log2(1024 / ``LANES``) bits (9, 8 and 7).
 
 ``sat(x)`` below clamps an integer to the range -32768 to 32767. Saturation is applied once, to the exact result.
 
@@ -47,7 +50,7 @@ Architectural state
      - 0
      - kept
    * - Scratchpad
-     - 256 vectors in two banks; the bank is address bit 0
+     - 4 KB, 1024 / ``LANES`` vectors in two banks; the bank is address bit 0
      - undefined
      - kept
    * - Program memory
@@ -303,7 +306,7 @@ and ``rt = f2``.
      - branch always
    * - 21
      - ``vstore rs, vs``
-     - store ``vs`` at scratchpad address ``rs[7:0]``; here ``rs`` is ``f1``
+     - store ``vs`` at scratchpad address ``rs[A-1:0]``; here ``rs`` is ``f1``
    * - 22
      - ``rmax rd, vs``
      - largest real part of the lanes
@@ -340,7 +343,7 @@ Slot S2 adds modulo indexing, the load and the two vector generators. The vector
        else ``t``, computed in 17 bits and kept to 16
    * - 17
      - ``vload vd, rs``
-     - load the vector at scratchpad address ``rs[7:0]``
+     - load the vector at scratchpad address ``rs[A-1:0]``
    * - 18
      - ``spread vd, rs, rt``
      - every lane gets real part ``rs`` and imaginary part ``rt``
@@ -579,7 +582,7 @@ Clocking and test
 vector register entry, each slot's operand registers, each multiplier stage, each scalar register and the queue
 entries. Each gate's test enable is ``scan_en``, so every register shifts in scan mode. Scan uses mux-D scan flops
 in eight chains whose lengths differ by at most one, stitched by placement. The SRAM macros and the spare flops
-are outside the chains, except the spare flop that release 1.2 takes, which is on chain 1 (Engineering change 1).
+are outside the chains, except, in release 1.2, the spare flop that Engineering change 1 takes, which is on chain 1.
 
 Floorplan and clocking
 ======================
@@ -1376,6 +1379,168 @@ placement settings above. The sites, pitch and origin follow from the outline's 
 the rules of this section. Synthesis maps to RVT and LVT, and the leakage recovery of Vt and leakage raises cells to
 RVT with 5 ps of setup slack kept at SS.
 
+Two-lane derivative
+===================
+
+A handset that needs no more than the 80 MHz channel can carry a two-lane block. At two lanes and 900 MHz a kernel
+that takes 20 cycles a vector gives 2 x 900 / 20 = 90 MS/s against the channel's 80 MS/s, while the vector
+datapath halves. Since the loop takes at most 20 cycles a vector, two lanes still meet the channel. The derivative
+is release 1.2's function at ``LANES = 2``, signed off at 900 MHz at SS with hold at
+FF under release 1.2's limits (clock, uncertainty, OCV, port budgets, Vt mix, IR drop, routing layers) and goals
+of at most 20 cycles a vector, at least 90 MS/s and a die of at most 10,000 um2, 1.5 times as wide as tall. Its
+pins are release 1.1's, in the same order, on the same sides and layers, and it keeps the 40 x 30 um north-east
+keep-out. It is a new site with its own abstract. Releases 1.1 and 1.2, the 1.0 GHz grade and the compact outline
+stay as they are.
+
+Scratchpad and build
+--------------------
+
+The scratchpad keeps 4 KB (Data formats): 512 vectors of 64 bits in two banks of 256, the bank in address bit 0,
+and the vector address is ``rs[8:0]``. Each bank is one ``fakeram_256x64`` behind the SRAM wrapper with its hold
+register. With the program memory's ``fakeram_256x64`` and ``fakeram7_256x32`` the block holds four macros (three
+16.72 x 42.00 um, one 8.36 x 42.00 um, 2,457.8 um2).
+
+The change is a patch of its own, applied in the derivative's copy after release 1.2's patch: it sets ``LANES`` to
+2 in the top and takes the scratchpad's address width from the lane count, log2(1024 / ``LANES``) bits, with one
+256 x 64 macro per bank below four lanes. The four-lane builds read ``rtl/`` as it is, so their netlists and layouts
+do not move. Two lanes are built only with this patch: ``rtl/`` alone at two lanes keeps 256 vectors in four half-used
+128 x 64 macros. At eight lanes ``rtl/`` builds 256 vectors in eight 128 x 64 macros against the 128 of this
+document; the patch would narrow the address to seven bits there, but eight lanes are neither built nor simulated.
+
+The reference model takes its depth from the lane count, and the vector generator writes the derivative's vectors
+into its copy (``model/gen_vectors.py --lanes 2``). Programs whose text depends on the lane count have a two-lane
+form (``tests/cases/lanes2``); in the others a lane number n selects lane n mod 2. The two-lane detector takes lane
+1 as the last lane of a vector, keeps a delay line of 32 vectors with its taps 16 and 32 samples back at 8 and 16
+vectors, and runs 12 bundles a vector. The two-lane conflicts case stores distinct vectors at 44, 255, 256, 300 and
+511, reads them back in reverse order, loads from 556 and -1 (which read 44 and 511), and steps a ``modi`` index
+with modulus 512 through 510, 511, 0 and 1, so that an address that loses bit 8 changes five of its 19 reports. The
+derivative's bench is the locked bench with release 1.2's patch and a patch that sets ``LANES`` to 2 and changes
+two constants that follow from the sample queue's size at two lanes; at four lanes both give the locked values. At
+two lanes the sample queue holds 8 samples (4 words) beside the input register's 2 words, so the paced stall
+measurement starts after 6 words and the reset inside a sample packet comes when 48 words are left to send (44
+at four lanes).
+
+Size
+----
+
+The first synthesis at two lanes counted 22,536 cells and 3,590 registers, 2,723.9 um2 of cells, and 3,035.5 um2
+once the flops are counted as their scan twins. The plan had estimated 3,600 registers, 2,800 um2 and 3,100 um2.
+Placement, the tree, repair and the spares bring the final netlist to about 27,200 cells, against the locked
+ceiling of 50,000 (twice the plan's estimate, the convention of every configuration).
+
+Outline study
+-------------
+
+The outline moves in steps of eight rows, as in Outline. The four macros are 42.0 um tall on a die about 80 um tall,
+so no two on opposite edges can share an x range. The scratchpad pair takes the north-west corner above the ``in_*``
+pins, and the program pair the south edge east of the scratchpad's halo. Each candidate kept release 1.1's
+global-route reserves and went through placement, the tree, hold repair and global route, with the criteria of the
+compact outline (Compact outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline (um)
+     - Area (um2)
+     - Starting utilization
+     - Result
+   * - 119.88 x 79.92
+     - 9,580.8
+     - 65.5%
+     - scratchpad unflipped: placed setup +32.5 ps; overflow 0 after repair, setup +6.5 ps at global route
+   * - 116.64 x 77.76
+     - 9,069.9
+     - 69.8%
+     - scratchpad flipped: placed setup +21.0 ps; overflow 3, then 0; trial detailed route with no violations and
+       setup +44.6 ps, hold +6.9 ps. Taken
+   * - 113.40 x 75.60
+     - 8,573.0
+     - 74.5%
+     - overflow 1 after repair, and again with the placer's swelling aimed at 80%. Not taken
+
+At 75.60 um the keep-out's south edge lies at 45.60 um, 1.6 um above the program pair's halo, so the cells east of
+the program pair reach the rest of the block only through that strip and over the macros, and the overflow stood in
+the gcell at its west end. Unflipped at 77.76 um the pair placed with +15.1 ps and routed globally with +31.1 ps.
+
+Macros and pins
+---------------
+
+The 256 x 64 macro's address, write-enable, chip-enable and clock pins lie 38 to 42 um above its base. The
+scratchpad pair is flipped about x (bank 0 R180 against the west edge, bank 1 MX 14.6 um east of it), so that both
+pin edges face the channel with those pins at its south end, beside the load and store logic. Flipped, the macro's
+M4 pins fall on the tracks only where its base lies 0.024 um past a track step, so the pair sits 0.024 um below the
+north edge. The halos of bank 1 and of the program pair meet at x = 50.04 um, so the rows fall into two areas, the
+south-west corner with the scratchpad channel and the rest, and nets between them cross a halo or a macro on M5 to
+M7. The program pair stands on the south edge one pair of halos (4 um) east of the scratchpad, the 256 x 64
+macro mirrored (MY) and the 256 x 32 macro 15.12 um east of it, with their address pins at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_scratchpad.g_whole.u_bank0.u_macro``
+     - (0.00, 35.736)
+     - R180
+   * - ``u_scratchpad.g_whole.u_bank1.u_macro``
+     - (31.32, 35.736)
+     - MX
+   * - ``u_fetch.u_program_low.u_macro``
+     - (52.04, 0.00)
+     - MY
+   * - ``u_fetch.u_program_high.u_macro``
+     - (83.88, 0.00)
+     - R0
+
+The 67 ``in_*`` pins keep release 1.1's 0.48 um pitch on the west edge, centred in the 33.74 um below the
+scratchpad's halo with each pin on its nearest M4 track, and the
+``rpt_*`` pins 0.48 um on the east edge between 2 um and 45.76 um. Release 1.1's south pin places would put
+``scan_out`` over the program pair, so the south pins are settings of the derivative: ``clk`` and ``rst_n`` 4 um
+west of the program pair's halo (the clock root), ``scan_en`` west of them and ``scan_in`` west of that, and
+``scan_out`` 4 um east of the program pair's halo, so that ``scan_in`` stays in the west half and ``scan_out`` in
+the east half. ``clk`` and ``rst_n`` stand 2 um apart about x = 46.04 um, ``scan_en`` 4 um west of that place,
+``scan_in[0]`` to ``scan_in[7]`` at 2 um from 24.04 um to 38.04 um, and ``scan_out[0]`` to ``scan_out[7]`` at 2 um
+from 98.24 um, each moved east off the M5 straps as in release 1.1. The floorplan check holds ``clk`` and ``rst_n`` within 5% of the width of that place.
+
+Power grid and spares
+---------------------
+
+The grid is release 1.1's on the new outline, with the macro grid over the flipped macros too, and the rails are fed
+at the north and south ends of the 29 M9 pins (14 VDD, 15 VSS).
+
+The clusters are those of Spare cells at the same pitch, the last row on the north edge as on the compact outline.
+With the last column on the east edge, the keep-out took the east corners of the two dense squares beside it and
+cells there lay 16.3 um from a spare (the spare check measures Manhattan distance), so a column stands just west of
+the keep-out instead, at an origin of (0.486, 8.64) um. A grid point on a macro or in the keep-out gets no cluster, and one in a
+macro's halo takes the nearest free sites within 4 um, as on the compact outline;
+the grid gives 35 clusters, 23 on grid points and 12 in dense squares, 420 gates and flops or 1.57% of the other
+cells. If the reach and the share of 1 to 2% collide, the reach holds: a cluster that a cell needs to stay within
+reach is added even above 2%, since a spare too far away cannot be used. The tightest place is the dense square
+west of the program pair, whose east corners lie on the macro: on paper a cell at its south-east corner lies 11.97
+um from the middle cluster, against the 12 um bound, and the spare check measures every cell.
+
+Vt and build
+------------
+
+Synthesis maps to RVT and LVT, and the leakage recovery of Vt and leakage raises cells to RVT with 5 ps of setup
+slack kept at SS, as on the compact outline. The Vt mix and the leakage at TT before and after the recovery are
+measured on the final design. The derivative builds in ``build/lanes2`` from the stage scripts shared with the
+other layouts. What differs is data in its own settings: the outline, the macro counts, sites and orientations, the
+south pin places and clock root, the spare grid's origin, the row minimum and the placement settings. The
+floorplan check holds the outline, the ratio, the macro sites and the pins to these settings.
+
+Starting utilization
+--------------------
+
+At 54% the scan netlist would need (3,035.5 + 2,457.8) / 0.54 + 1,200 = 11,373 um2. Like the compact outline, the
+derivative departs from that rule, as the compact outline did, because the block is paid twice on the chip and the
+compact outline closed from a start of 69.3% with buses twice as wide. The locked limit of 10,000 um2 cannot be met
+at 54%. Its 3,035.5 um2 of cells and 2,457.8 um2 of macros in the 7,869.9 um2 free of the
+keep-out start at 69.8%, which the floorplan check holds within 1.5 points. The placer spreads cells to 72% of the
+free rows and swells cells where the routes would need more than 80% of a gcell's tracks; with its default aim the
+global route left one track over after repair at the south edge beside the program pair's halo.
+
 Corner cases
 ============
 
@@ -1429,7 +1594,7 @@ Units
      - V1 and V2 operations
    * - Complex multiplier
      - ``complex_mul``
-     - four complex products in three stages (partial products, sum and rounding, saturation)
+     - ``LANES`` complex products in three stages (partial products, sum and rounding, saturation)
    * - Scalar register file
      - ``scalar_regfile``
      - sixteen registers, four reads, two writes
