@@ -571,3 +571,149 @@ part in the plan and read only the specification and the interface page, with fi
      - minor
      - Corrected to 12,345.2 and 12,940.0 um2.
      - sign-off's ``die_area_um2`` figure of the compact outline
+
+Findings of the review of the two-lane derivative
+=================================================
+
+The derivative's limits and plan were reviewed by one reviewer before the work began, with findings D1 to D7. The
+derivative's section of the specification was then reviewed by one reviewer who had no part in it and read only the
+specification, the interface page and the locked limits, with findings L1 to L12. Runs 20 and 21 are the outline
+study and the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - No case used a scratchpad address above 255, so a derivative that zero-extends the eight-bit address, or a
+       model that keeps it to eight bits, stores vector 300 at 44 and every run still passes.
+     - serious
+     - The two-lane conflicts case stores distinct vectors at 44, 255, 256, 300 and 511, reads them back, loads
+       from 556 and -1, and steps a ``modi`` index with modulus 512 across the wrap.
+     - the derivative's bench (run ``directed``) in sign-off and in both simulators; the fault
+       ``scratchpad_address_bit8`` of its sign-off, which drops bit 8 and fails the bench (reports 12, 13, 14, 16
+       and 18 of the conflicts case differ); the model's self-test at two and four lanes
+   * - D2
+     - At eight lanes ``rtl/`` builds 256 vectors while 4 KB holds 128, and at two lanes the unpatched RTL keeps 256
+       while the model keeps 512, so RTL and model disagree above the smaller depth.
+     - serious
+     - The model takes its depth from the lane count; the specification gives 4 KB and log2(1024 / ``LANES``)
+       address bits at every lane count and says that two lanes are built only with the derivative's patch. Eight
+       lanes are not built, and ``rtl/`` at eight lanes stays open in the README.
+     - the model's self-test (depth 512, 256 and 128, the wrap at 512); ``make vectors-check`` (four-lane vectors
+       unchanged); the derivative's bench and equivalence checks in sign-off
+   * - D3
+     - The 10,000 um2 goal departs from the 54% rule without saying so.
+     - serious
+     - The specification states the departure, as the compact outline did, and derives 11,373 um2 at 54%.
+     - run 20 and the floorplan check's band (69.8% within 1.5 points)
+   * - D4
+     - Flush with the north edge in R0 or MY, the 256 x 64 macro's ``ce_in`` lies about 43 um above the load and
+       store logic, on the path that missed by 110 ps in run 01's first synthesis.
+     - minor
+     - The scratchpad pair is flipped about x (R180 and MX), 0.024 um below the north edge so that its pins stay on
+       the M4 tracks.
+     - run 20: ``ce_in`` at +248.3 ps flipped against +163.3 ps unflipped at placement; sign-off's slack check of
+       the derivative
+   * - D5
+     - Release 1.1's south pin places put ``scan_out`` over the program pair, and the floorplan script expected
+       four scratchpad macros.
+     - minor
+     - The macro counts and orientations, the south pin places and the clock root are settings; the floorplan
+       script refuses any south pin group over a macro.
+     - the floorplan check on every candidate and on the derivative (pins on their sides, ``clk`` and ``rst_n`` at
+       their planned place, four macros on their sites)
+   * - D6
+     - A 7 x 5 grid loses points to the keep-out and the macros, so the plan's 40 clusters do not follow.
+     - minor
+     - The specification derives the grid from the floorplan (35 clusters, 23 on points and 12 in dense squares,
+       1.57% of the cells), and states that the reach holds if reach and share collide.
+     - the spare check on the placed and final design (largest reach 20.03 um, 11.15 um in dense squares)
+   * - D7
+     - ``cells = 50000`` with the size check's ratio allows about 3.5 times the estimate.
+     - minor, not taken
+     - Not taken: the ceiling follows every configuration's convention of twice the estimate; the specification
+       gives the counted figure (22,536 cells at synthesis, about 27,200 in the final netlist).
+     - sign-off's size check
+   * - L1
+     - The 54% rule and the locked 10,000 um2 cannot both hold: 54% needs 11,373 um2.
+     - serious
+     - Covered by D3: the section states that the limit cannot be met at 54% and that the derivative departs from
+       the rule as the compact outline did.
+     - as D3
+   * - L2
+     - The interface page said ``rpt_data`` bits 33:32 are tied and can be ignored, but at two lanes bit 33 carries
+       the index; it placed ``clk`` at the middle of the south edge and gave no queue depth for two lanes.
+     - serious
+     - The interface page gains a two-lane paragraph: only bit 32 tied, the ``clk`` place, the queue of 8 samples
+       and 2 words in the input register, the 512 scratchpad addresses; the bench's two constants are given in the
+       specification.
+     - sign-off's constant-output check, which allows only ``rpt_data[32]``; the bench's full 64-bit report
+       compare; the hand-off Liberty check of every port
+   * - L3
+     - ``rtl/`` at two or eight lanes gives another depth than the specification, and nothing stops such a build.
+     - serious
+     - Partly taken: the specification says two lanes are built only with the derivative's patch and that eight
+       lanes are neither built nor simulated. An elaboration stop in ``rtl/`` was not added, since any edit there
+       can move the four-lane netlists; the README lists it open.
+     - ``make vectors-check`` and the four-lane builds byte-identical in run 21; open item in the README
+   * - L4
+     - The limits hold only the area, so another outline or ratio would pass them.
+     - minor
+     - The floorplan check holds the outline's ratio, the macro sites, the pins and the starting utilization to the
+       settings; the specification says so. The locked limits are not the project's to change.
+     - the floorplan check (ratio 1.5, sites, band) and its fault with release 1.1's settings
+   * - L5
+     - The Vt flow of the derivative was not stated.
+     - minor
+     - A Vt and build paragraph states the recovery (5 ps kept at SS, RVT and LVT synthesis) and the checks.
+     - the Vt mix check and the leakage report at TT before and after the recovery
+   * - L6
+     - The memory masters were not named in the section.
+     - minor
+     - The section names ``fakeram_256x64`` for the banks and the program memory's low part, and
+       ``fakeram7_256x32`` for its high part.
+     - sign-off's macros and power checks, which read each master's power key
+   * - L7
+     - The section gave 30 M9 pins; the grid holds 29 (14 VDD, 15 VSS).
+     - minor
+     - Corrected to 29.
+     - the supply points written from the placed design (``flow/lanes2/power_sources.txt``) and sign-off's grid
+       check
+   * - L8
+     - The study table gave height x width, against width x height elsewhere.
+     - minor
+     - The table gives width x height.
+     - sign-off's ``die_area_um2`` figure
+   * - L9
+     - "Releases 1.1 to 1.4" and "release 1.4 closed at 69.3%" were not defined in the specification.
+     - minor
+     - The section names the 1.0 GHz grade and the compact outline, and says that the compact outline started at
+       69.3%.
+     - none needed
+   * - L10
+     - The section did not say how a grid point in a halo is treated, and the dense square west of the program pair
+       holds its bound with 0.03 um to spare on paper.
+     - minor
+     - The section states the halo rule and the paper margin; the spare check measures every cell.
+     - the spare check: 11.15 um largest in dense squares
+   * - L11
+     - The south and west pin places were given only in part.
+     - minor
+     - The section gives each south group's place and pitch and the west pins' centring.
+     - the floorplan check and the pin plan check of the abstract against release 1.1's
+   * - L12
+     - The Units table said four complex products, the chain-1 rule read as if it held for every build, and the
+       20 cycles were called a floor.
+     - minor
+     - Corrected to ``LANES`` products, the chain-1 rule to release 1.2, and the sentence on 20 cycles.
+     - none needed
+
+The reviewer also noted that the halos of scratchpad bank 1 and the program pair meet at x = 50.04 um, which splits
+the rows into two areas. The specification states it; run 20's congestion maps show that corner as the hottest area
+of every candidate.

@@ -1447,20 +1447,23 @@ compact outline (Compact outline).
    * - 119.88 x 79.92
      - 9,580.8
      - 65.5%
-     - scratchpad unflipped: placed setup +32.5 ps; overflow 0 after repair, setup +6.5 ps at global route
+     - scratchpad unflipped: placed setup +53.5 ps; overflow 1, then 0; trial detailed route with no violations
    * - 116.64 x 77.76
      - 9,069.9
      - 69.8%
-     - scratchpad flipped: placed setup +21.0 ps; overflow 3, then 0; trial detailed route with no violations and
-       setup +44.6 ps, hold +6.9 ps. Taken
+     - unflipped: overflow 0 and 0, trial detailed route with no violations. Flipped: placed setup +50.7 ps,
+       overflow 0, then 1; with the placer's swelling aimed at 80%, +61.4 ps, 0 and 0, and a trial detailed route
+       with no violations, setup +54.3 ps and hold +6.4 ps. Taken, flipped
    * - 113.40 x 75.60
      - 8,573.0
      - 74.5%
-     - overflow 1 after repair, and again with the placer's swelling aimed at 80%. Not taken
+     - flipped: overflow 1 after repair, and again with the placer's swelling aimed at 80%. Not taken
 
 At 75.60 um the keep-out's south edge lies at 45.60 um, 1.6 um above the program pair's halo, so the cells east of
 the program pair reach the rest of the block only through that strip and over the macros, and the overflow stood in
-the gcell at its west end. Unflipped at 77.76 um the pair placed with +15.1 ps and routed globally with +31.1 ps.
+the gcell at its west end. The run records of the study give each candidate's picture, congestion map and worst
+paths. Flipped, the scratchpad's enable paths at placement gained 85 ps (``ce_in`` +248.3 ps against +163.3 ps
+unflipped) and its read data lost 67 ps (+294.0 ps against +360.6 ps), far from the block's worst paths.
 
 Macros and pins
 ---------------

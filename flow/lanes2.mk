@@ -137,6 +137,11 @@ check-sites-fault: $(BUILD)/7_detail.odb $(ROOT)/scripts/check_floorplan.tcl $(R
 		$(call openroad,$(ROOT)/scripts/check_floorplan.tcl) > $(BUILD)/fault/pin_beside_macro.log 2>&1
 	grep '^FAIL no west or east pin lies beside a macro on its edge (1 do)' $(BUILD)/fault/pin_beside_macro.log
 
+# Setup slack at placement into and out of the scratchpad macros, for the study of their orientation
+.PHONY: scratchpad_paths
+scratchpad_paths: $(BUILD)/7_detail.odb $(SCRIPTS)/scratchpad_paths.tcl
+	$(call layout_script,$(SCRIPTS)/scratchpad_paths.tcl,scratchpad_paths) | grep '^scratchpad_paths:'
+
 # Supply points of the derivative's placed design, which the sign-off configuration lists
 lanes2_power_sources: $(BUILD)/7_detail.odb $(SCRIPTS)/power_sources.tcl
 	DEF=$(BUILD)/7_detail.def SOURCES=$(REPORTS)/power_sources.txt $(call openroad,$(SCRIPTS)/power_sources.tcl)
