@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 17_release_1_3,2026-12-22,913dd03,sign-off and release,0.005,0.000,0.0146,0,0,5938,"release 1.3 from one clean make signoff: release 1.1 SIGNOFF PASS (29 passed), release 1.2 SIGNOFF PASS (30 passed), the 1.0 GHz grade SIGNOFF PASS (29 passed, faults 13 of 13), then --release PASS on each (record 20 of 20); release 1.1 and 1.2 final DEFs equal to run 15; grade setup +4.7 ps SS, hold +14.6 ps FF, RVT 85.8%, IR 1.79%, 36.8 mW"
 18_compact_study,2026-12-22,10bc16f,global route and trial detailed route,0.0453,0.000,-0.0053,0,0,5616,"outline study of the compact at release 1.1's reserves: 139.32 x 92.88 (overflow 5 then 0), 136.08 x 90.72 (5 then 0, trial route clean), 132.84 x 88.56 (3 then 4; padded 2 then 0, then 2 with the final spare grid; not taken); taken 136.08 x 90.72 with a 15.12 um program channel and the placer aimed at 80%: overflow 0 and 0, placed setup +45.3 ps, trial route 0 violations, routed setup +49.6 ps; figures of the outline taken"
 19_release_1_4,2026-12-23,906b15e,sign-off and release,0.005,0.000,0.0136,0,0,5916,"release 1.4 from one clean make -j 4 signoff SIGNOFF_FLAGS=--release (84 min 57 s): releases 1.1 (30 passed), 1.2 (31 passed) and 1.3 (30 passed) and the compact outline (30 passed, faults 13 of 13, record 20 of 20) all SIGNOFF PASS; releases 1.1 to 1.3 final DEFs and GDS equal to run 17; compact 136.08 x 90.72 um (12,345.2 um2), setup +5.2 ps SS, hold +13.6 ps FF, 33.2 mW, IR 1.47%, RVT 90.1%; figures of the compact outline"
+20_lanes2_study,2026-12-23,f714ad1,global route and trial detailed route,0.0614,0.000,-0.0007,0,0,5745,"outline study of the two-lane derivative at release 1.1's reserves: 119.88 x 79.92 unflipped (overflow 1 then 0, trial route clean), 116.64 x 77.76 unflipped (0 then 0, trial route clean) and flipped (0 then 1), 113.40 x 75.60 flipped (1 then 1; 0 then 1 aimed at 80%; not taken); taken 116.64 x 77.76 flipped with the placer aimed at 80%: overflow 0 and 0, placed setup +61.4 ps, trial route 0 violations, routed setup +54.3 ps; figures of the outline taken, area is placed cells and macros"
