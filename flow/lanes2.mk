@@ -56,6 +56,22 @@ SPARE_ORIGIN := $(call setting,[join $$spare_origin $(origin_comma)])
 
 include $(dir $(lastword $(MAKEFILE_LIST)))views.mk
 
+# Hand-off kernels: the two-lane form of each program that has one, in place of the four-lane program
+TWO_LANE_KERNELS := $(notdir $(basename $(wildcard $(ROOT)/tests/cases/lanes2/*.s)))
+
+$(TWO_LANE_KERNELS:%=$(VIEWS)/kernels/%.s): $(VIEWS)/kernels/%.s: $(ROOT)/tests/cases/lanes2/%.s
+	@mkdir -p $(VIEWS)/kernels
+	cp $< $@
+
+$(TWO_LANE_KERNELS:%=$(VIEWS)/kernels/%.hex): $(VIEWS)/kernels/%.hex: $(ROOT)/tests/cases/lanes2/%.s $(ROOT)/model/asm.py
+	@mkdir -p $(VIEWS)/kernels
+	$(PYTHON) $(ROOT)/model/asm.py $< -o $@
+
+$(TWO_LANE_KERNELS:%=$(VIEWS)/kernels/%.packet.hex): $(VIEWS)/kernels/%.packet.hex: $(ROOT)/tests/cases/lanes2/%.s \
+		$(ROOT)/model/asm.py $(ROOT)/model/misima.py
+	@mkdir -p $(VIEWS)/kernels
+	$(PYTHON) $(ROOT)/model/asm.py --packet $< -o $@
+
 # Floorplan check against the derivative's settings and its starting utilization
 SETTINGS := $(LANES2_SETTINGS)
 UTILIZATION_TARGET := $(call setting,$$utilization)
