@@ -836,6 +836,90 @@ The block's timing views, constraints and abstract differ from release 1.2's in 
 layout, so take the compact outline's set whole when the chip places it. The chip's grid joins the 34 M9 straps as
 it joins release 1.1's 38; the rails are fed at their north and south ends, 90.72 um apart.
 
+Two-lane site
+=============
+
+The two-lane derivative (specification, Two-lane derivative) is release 1.2's function at two lanes and 900 MHz on
+a site of its own, for a handset that needs no more than the 80 MHz channel. It has its own abstract. Its pins are
+release 1.1's: the same names in the same order along the same edges and on the same layers, at other places. Its
+hand-off set is in ``build/lanes2/views``, and every other section of these notes holds for it with that set in
+place of release 1.2's. The figures are from run 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Two-lane derivative
+   * - Outline
+     - 116.64 x 77.76 um, 9,069.9 um2; origin at the south-west corner
+   * - Monitor keep-out, blocked for cells and M1 to M7
+     - (76.64, 47.76) to (116.64, 77.76) um
+   * - ``in_*``, west edge, M4
+     - 67 pins at 0.48 um in bus order, ``in_valid`` at y = 1.020 um to ``in_data[63]`` at 32.700 um
+   * - ``rpt_*``, east edge, M4
+     - 67 pins at 0.48 um in bus order, ``rpt_valid`` at y = 8.028 um to ``rpt_data[63]`` at 39.708 um
+   * - South edge, M5
+     - ``scan_in[0]`` to ``[7]`` from x = 24.060 to 38.556 um, ``scan_en`` at 42.060, ``clk`` at 45.036, ``rst_n``
+       at 47.052, ``scan_out[0]`` to ``[7]`` from 98.220 to 112.236 um
+   * - Supply pins
+     - 14 ``VDD`` and 15 ``VSS`` M9 straps, 1.6 um wide at an 8 um pitch (``VSS`` at x = 2, 10, ... 114 um,
+       ``VDD`` at 6, 14, ... 110 um), the full height
+
+What differs for the chip against release 1.2 and the compact outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Compact outline
+     - Two-lane derivative
+   * - Lanes, throughput on the workload
+     - 4, 12.1 cycles a vector, 297.6 MS/s
+     - 4, 12.1 cycles a vector, 297.6 MS/s
+     - 2, 12.1 cycles a vector, 149.0 MS/s; at most 20 cycles a vector keeps 90 MS/s for the 80 MS/s channel
+   * - Scratchpad window
+     - 256 vectors of four samples, 1,024 samples
+     - the same
+     - 512 vectors of two samples, 1,024 samples; addresses 0 to 511
+   * - Die area
+     - 15,459.5 um2 (152.28 x 101.52 um)
+     - 12,345.2 um2
+     - 9,069.9 um2, 41.3% less than release 1.2
+   * - Power at TT on the workload
+     - 33.4 mW
+     - 33.2 mW, 25.3 mW of it in the SRAMs
+     - 24.2 mW, 19.2 mW of it in the SRAMs
+   * - Static IR drop at TT, worst rail
+     - 1.62%
+     - 1.47% (10.3 mV)
+     - 1.30% (9.1 mV)
+   * - Cell leakage at TT after the recovery, Liberty states' average (timer)
+     - 12.10 uW (9.50 uW)
+     - 11.77 uW (8.95 uW)
+     - 6.41 uW (5.11 uW)
+   * - Vt mix (RVT, LVT, SLVT)
+     - 91.5%, 8.5%, 0% of 47,259
+     - 90.1%, 9.9%, 0% of 47,806
+     - 94.2%, 5.8%, 0% of 27,175
+   * - Clock tree at SS: mean insertion, skew
+     - 229.4 ps, 29.7 ps
+     - 218.6 ps, 22.5 ps
+     - 209.1 ps, 19.4 ps
+   * - Spare cells
+     - 826 in 59 clusters
+     - 714 in 51 clusters
+     - 490 in 35 clusters
+
+The sample index grows by two, so only ``rpt_data[32]`` is tied to 0; ``rpt_data[33]`` carries the index. The
+sample queue holds 8 samples, so ``in_ready`` falls after 6 sample words that the core has not taken. Load the
+two-lane kernels of the hand-off set (``kernels/``): the detector, its plateau form, the directed and the conflicts
+programs are the two-lane forms, and the others are the four-lane programs, in which a lane number n selects lane n
+mod 2. Do not load the four-lane detector here: its delay line and taps are counted in vectors of four samples. The
+detector's window is the same 1,024 samples, and its taps are 8 and 16 vectors back. The
+block's views, constraints and abstract follow from its own layout, so take its set whole. The chip's grid joins the
+29 M9 straps; the rails are fed at their north and south ends, 77.76 um apart.
+
 Estimates
 =========
 
