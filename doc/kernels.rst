@@ -240,3 +240,32 @@ Other programs
 
 Every program sets each register and scratchpad entry before it reads it. The vector generator runs each case
 twice, from zeros and from random contents, and fails if the reports differ.
+
+Two-lane programs
+=================
+
+The two-lane derivative (specification, Two-lane derivative) runs the programs of ``tests/cases/lanes2`` in place of
+those of the same name, and the others as they are, where a lane number n selects lane n mod 2. Its hand-off set
+carries the two-lane forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Two-lane form
+   * - ``lanes2/detector.s``
+     - lane 1 is the last lane of a vector, for the lane broadcast and the metric read; the delay line holds 32
+       vectors, and the taps 16 and 32 samples back lie 8 and 16 vectors back; 12 bundles a vector, the sample
+       index growing by two and the heartbeat every 128 samples
+   * - ``lanes2/detector_plateau.s``
+     - the plateau build of the two-lane detector
+   * - ``lanes2/directed.s``
+     - the directed program on eight vectors of two samples, checking lanes 0 and 1 and rotating by 3, since a
+       rotation by 6 does nothing at two lanes
+   * - ``lanes2/conflicts.s``
+     - the conflicts program, and the scratchpad's upper half: distinct vectors stored at 44, 255, 256, 300 and 511
+       and read back in reverse order, loads from 556 and -1 (which read 44 and 511), and a ``modi`` index with
+       modulus 512 stepped through 510, 511, 0 and 1 and back, with a store and a load at each step
+
+An address that loses bit 8 changes five of the conflicts program's 19 reports. The vector generator writes the
+two-lane vectors with ``python3 model/gen_vectors.py --lanes 2`` in the derivative's copy.

@@ -282,6 +282,48 @@ in run 19, and the nine runs passed there on the RTL and both netlists, with 100
 covered and 30 of 30 and 20 of 20 mutants caught. The keep-out fault takes a buffer that repair placed, since every buffer of the compact
 outline's placed design is one.
 
+The two-lane derivative
+=======================
+
+The derivative (specification, Two-lane derivative) has release 1.2's function at two lanes. Its source, testbench,
+model and cases are release 1.2's with the derivative's own RTL and bench patches, copied into ``build/lanes2/src``
+(``make lanes2-source``), where the model writes its two-lane vectors. The testbench is locked for this job: the
+derivative's bench patch sets ``LANES`` to 2 and changes two constants that follow from the sample queue's size,
+which give the locked values at four lanes (the paced stall measurement starts after the queue and the input
+register are full, and the reset inside a sample packet comes after the same decoy words). With the reset constant
+left at four lanes' 44 words, the ``reset`` run failed at two lanes: a detection caused by the decoy words left
+before the reset. Its sign-off configuration runs the nine runs on the patched RTL and on its synthesized and final
+netlists, with the coverage and mutant checks; ``make lanes2-sim`` and ``make lanes2-fourstate`` run them in the two
+simulators, and ``make lanes2-bench-faults`` plants the bench faults in its bench (9 caught, 0 missed).
+
+The two-lane conflicts case stores distinct vectors in both banks above address 255 and reads them back, so a
+scratchpad that loses the ninth address bit changes five of its reports. The fault ``scratchpad_address_bit8`` of
+the derivative's sign-off configuration plants that loss in the copy's RTL and runs the bench (``make
+lanes2-recheck-bench``); the ``directed`` run fails at report 12 of the conflicts case. The model's self-test runs
+the scratchpad's depth and wrap at two and four lanes; with the model's address masked back to eight bits it fails
+at "vectors 0 and 256 at 2 lanes".
+
+The project's own checks run on its files as on the compact outline's, and it adds the checks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that made it fail
+   * - Floorplan check with two whole-bank macros: orientations, the channel, the program pair east of the
+       scratchpad, ``clk`` at its planned place (``scripts/check_floorplan.tcl``)
+     - the derivative's placed design with bank 0 turned from R180 to R0 (``check-fault``), the design read with
+       release 1.1's settings (six macros planned, four found), and a copy with ``in_valid`` moved to y = 50 um
+       beside the scratchpad (``make -C flow -f lanes2.mk check-sites-fault``)
+   * - DRC windows on the 60 windows of its 12 x 8 grid that the drc check does not draw at its default seed
+       (``scripts/drc_windows.py``)
+     - its GDS with two M3 squares 8 nm apart in the keep-out (fault ``drc_window_spacing``)
+
+Fourteen bad inputs stand as ``[[fault]]`` entries of its sign-off configuration: the compact outline's thirteen on
+the derivative's files, and the dropped address bit. The DRC window check first failed on the derivative's windows
+over cells, because the deck names one rule (``LIG.LISD.S.7``) with its name twice and its description; the check
+now reads that name, and counts ``GATE.S.1`` as stock, as the drc check did on this GDS.
+
 The project's own checks
 ========================
 
