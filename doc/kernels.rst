@@ -265,7 +265,9 @@ carries the two-lane forms.
    * - ``lanes2/conflicts.s``
      - the conflicts program, and the scratchpad's upper half: distinct vectors stored at 44, 255, 256, 300 and 511
        and read back in reverse order, loads from 556 and -1 (which read 44 and 511), and a ``modi`` index with
-       modulus 512 stepped through 510, 511, 0 and 1 and back, with a store and a load at each step
+       modulus 512 stepped through 510, 511, 0 and 1 and back, with a store and a load at each step; last, three V1
+       results of the bundles fetched while a bank conflict freezes the core, which come from the program memory's
+       held word
 
-An address that loses bit 8 changes five of the conflicts program's 19 reports. The vector generator writes the
+An address that loses bit 8 changes five of the conflicts program's 21 reports. The vector generator writes the
 two-lane vectors with ``python3 model/gen_vectors.py --lanes 2`` in the derivative's copy.

@@ -1413,7 +1413,7 @@ form (``tests/cases/lanes2``); in the others a lane number n selects lane n mod 
 1 as the last lane of a vector, keeps a delay line of 32 vectors with its taps 16 and 32 samples back at 8 and 16
 vectors, and runs 12 bundles a vector. The two-lane conflicts case stores distinct vectors at 44, 255, 256, 300 and
 511, reads them back in reverse order, loads from 556 and -1 (which read 44 and 511), and steps a ``modi`` index
-with modulus 512 through 510, 511, 0 and 1, so that an address that loses bit 8 changes five of its 19 reports. The
+with modulus 512 through 510, 511, 0 and 1, so that an address that loses bit 8 changes five of its 21 reports. The
 derivative's bench is the locked bench with release 1.2's patch and a patch that sets ``LANES`` to 2 and changes
 two constants that follow from the sample queue's size at two lanes; at four lanes both give the locked values. At
 two lanes the sample queue holds 8 samples (4 words) beside the input register's 2 words, so the paced stall

@@ -123,6 +123,21 @@
         igrep r8, v3.3, #1
         report r7, r8
 
+; V1 results of the bundles fetched while a bank conflict freezes the core, which come from the program memory's
+; held word
+        addi r1, r0, #4           | addi r2, r0, #6
+        vstore r2, v3.0           | vload v2.0, r1
+        V1: vadd v1.0, v1.3, v1.1
+        V1: vadd v1.1, v1.2, v1.3
+        V1: vadd v1.2, v1.0, v1.3
+        nop
+        rgrep r7, v1.0, #0
+        rgrep r8, v1.1, #1
+        report r7, r8
+        igrep r7, v1.2, #0
+        rgrep r8, v2.0, #1
+        report r7, r8
+
         j .
         nop
         nop
