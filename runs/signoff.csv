@@ -71,3 +71,21 @@ misima_sync_eco1,synth_cells,39833
 misima_sync_eco1,throughput_msps,297.55
 misima_sync_eco1,timed_endpoints,23686
 misima_sync_eco1,wire_length_um,321417
+misima_sync_lanes2,bench_conflict_freezes,0
+misima_sync_lanes2,bench_cycles_per_vector,12.08
+misima_sync_lanes2,bench_lanes,2
+misima_sync_lanes2,bench_steady_end_ns,26860.6
+misima_sync_lanes2,bench_steady_start_ns,1089.9
+misima_sync_lanes2,cell_area_um2,3460.43
+misima_sync_lanes2,core_area_um2,9069.93
+misima_sync_lanes2,die_area_um2,9069.93
+misima_sync_lanes2,excepted_endpoints,0
+misima_sync_lanes2,exceptions,2
+misima_sync_lanes2,hold_slack_ns,0.014054
+misima_sync_lanes2,period_ns,1.111
+misima_sync_lanes2,power_mw,24.1912
+misima_sync_lanes2,setup_slack_ns,0.005032
+misima_sync_lanes2,synth_cells,22532
+misima_sync_lanes2,throughput_msps,149.022
+misima_sync_lanes2,timed_endpoints,15180
+misima_sync_lanes2,wire_length_um,169897
