@@ -322,7 +322,11 @@ The project's own checks run on its files as on the compact outline's, and it ad
 Fourteen bad inputs stand as ``[[fault]]`` entries of its sign-off configuration: the compact outline's thirteen on
 the derivative's files, and the dropped address bit. The DRC window check first failed on the derivative's windows
 over cells, because the deck names one rule (``LIG.LISD.S.7``) with its name twice and its description; the check
-now reads that name, and counts ``GATE.S.1`` as stock, as the drc check did on this GDS.
+now reads that name, and counts ``GATE.S.1`` as stock, as the drc check did on this GDS. All 14 were caught in run
+21, and the nine runs passed there at two lanes on the RTL and both netlists, with 100% of lines and 98.6% of
+branches covered and 30 of 30 and 20 of 20 mutants caught. One mutant, bit 11 of the program memory's held word
+stuck at 1, first survived; the conflicts case's last section, three V1 results fetched during a bank-conflict
+freeze, catches it.
 
 The project's own checks
 ========================
