@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run 20: the outline study of the two-lane derivative
-===================================================
+====================================================
 
 The two-lane derivative is release 1.2's function at two lanes on an outline of at most 10,000 um2 (Two-lane
 derivative in the specification). This run took candidate outlines through synthesis, the floorplan, placement,
