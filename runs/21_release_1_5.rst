@@ -82,6 +82,17 @@ Its goals::
 The ``--release`` runs of releases 1.1 to 1.4 follow on the same build, one after another. When this record was
 first committed the run of release 1.1 was under way; each verdict is added here as its run ends.
 
+Release 1.1, ``signoff run signoff/misima_sync.toml --release``::
+
+  PASS  equiv        6 of 6 items passed, 132 s
+  PASS  slack        36 of 36 items passed, 136 s
+  PASS  drc          3 of 3 items passed, 569 s
+  PASS  ir           2 of 2 items passed, 650 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 423 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS misima_sync: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The two-lane derivative
 =======================
 
