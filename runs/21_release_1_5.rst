@@ -93,6 +93,18 @@ Release 1.1, ``signoff run signoff/misima_sync.toml --release``::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS misima_sync: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+Release 1.2 (engineering change 1), ``signoff run signoff/misima_sync_eco1.toml --release``::
+
+  PASS  slack        36 of 36 items passed, 154 s
+  PASS  frozen       7 of 7 items passed, 176 s
+  PASS  equiv        6 of 6 items passed, 227 s
+  PASS  drc          3 of 3 items passed, 592 s
+  PASS  ir           2 of 2 items passed, 700 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  faults       5 of 5 items passed, 32 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS misima_sync_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
 The two-lane derivative
 =======================
 
