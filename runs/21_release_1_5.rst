@@ -105,6 +105,17 @@ Release 1.2 (engineering change 1), ``signoff run signoff/misima_sync_eco1.toml 
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS misima_sync_eco1: 31 passed; not applicable: antenna, rebuilt, levels
 
+The 1.0 GHz grade, ``signoff run signoff/misima_sync_1ghz.toml --release``::
+
+  PASS  equiv        6 of 6 items passed, 109 s
+  PASS  slack        36 of 36 items passed, 118 s
+  PASS  drc          3 of 3 items passed, 517 s
+  PASS  ir           2 of 2 items passed, 615 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 351 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS misima_sync_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 The two-lane derivative
 =======================
 
