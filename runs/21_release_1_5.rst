@@ -79,8 +79,8 @@ Its goals::
   bench_lanes/max | 2 (at most 2)
   die_area_um2 | 9069.9 (at most 10000)
 
-The ``--release`` runs of releases 1.1 to 1.4 follow on the same build, one after another. When this record was
-first committed the run of release 1.1 was under way; each verdict is added here as its run ends.
+The ``--release`` runs of releases 1.1 to 1.4 followed on the same build, one after another (06:50 to 08:19 for
+all five), and each gave ``SIGNOFF PASS`` with its record check 20 of 20.
 
 Release 1.1, ``signoff run signoff/misima_sync.toml --release``::
 
@@ -115,6 +115,17 @@ The 1.0 GHz grade, ``signoff run signoff/misima_sync_1ghz.toml --release``::
   PASS  faults       13 of 13 items passed, 351 s
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS misima_sync_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The compact outline, ``signoff run signoff/misima_sync_compact.toml --release``::
+
+  PASS  slack        36 of 36 items passed, 95 s
+  PASS  equiv        6 of 6 items passed, 196 s
+  PASS  drc          3 of 3 items passed, 398 s
+  PASS  ir           2 of 2 items passed, 697 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       13 of 13 items passed, 360 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS misima_sync_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The two-lane derivative
 =======================
