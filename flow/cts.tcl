@@ -38,7 +38,18 @@ proc is_register {inst} {
     expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
 }
 
-# Move each clock gate beside the registers that it drives
+# A clock gate whose gated clock drives only an SRAM's clock pin, or nothing
+proc macro_gate {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set pins [input_pins $net]
+    expr {[llength $pins] == 1 && [[[[lindex $pins 0] getInst] getMaster] isBlock]}
+}
+
+# Move each clock gate beside the registers that it drives. A gate of an SRAM's clock is placed beside the SRAM's
+# clock pin after the tree is built.
 set gate_reach 4.0
 set gates 0
 set moved 0
@@ -48,7 +59,7 @@ foreach inst [$block getInsts] {
     }
     incr gates
     set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL" || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+    if {$net eq "NULL" || [$inst getPlacementStatus] ni {PLACED SUGGESTED} || [macro_gate $inst]} {
         continue
     }
     set xs {}
@@ -71,19 +82,32 @@ foreach inst [$block getInsts] {
 puts "cts: $moved of $gates clock gates moved beside their registers"
 detailed_placement
 
-# Take the SRAM clock pins off the clock, so that the builder makes no separate macro tree
+# Take the SRAM clock pins off the clock, so that the builder makes no separate macro tree. Where an SRAM's clock
+# comes through a clock gate of its own, the gate's clock pin is set aside in its place and the gate stays on the
+# SRAM's pin.
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        if {[$pin getNet] ne $clock_net} {
-            error "[$inst getName]/clk is not on the port's clock net"
+        set net [$pin getNet]
+        if {$net eq $clock_net} {
+            $pin disconnect
+            lappend sram_pins $pin
+            continue
         }
-        $pin disconnect
-        lappend sram_pins $pin
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]] \
+                || ![macro_gate [$driver getInst]] || [[[$driver getInst] findITerm CLK] getNet] ne $clock_net} {
+            error "[$inst getName]/clk is neither on the port's clock net nor on a clock gate of its own"
+        }
+        set gate_pin [[$driver getInst] findITerm CLK]
+        $gate_pin disconnect
+        lappend sram_pins $gate_pin
+        dict set sram_gates [[$driver getInst] getName] $pin
     }
 }
-puts "cts: [llength $sram_pins] SRAM clock pins set aside"
+puts "cts: [llength $sram_pins] SRAM clock pins set aside, [dict size $sram_gates] of them through a clock gate"
 
 # Build the tree from the port, bounded in skew
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -169,23 +193,41 @@ puts [format "cts: %d registers, mean latency %.1f ps" $count $target]
 # Clock each SRAM from a buffer beside its pin, fed from the ungated net that brings it nearest the registers'
 # mean latency. A leaf of the register tree is too far off and too loaded for these pins. Each micron of the
 # buffer's input wire is priced as a quarter picosecond of error, to keep long spurs off the trunk.
+# An SRAM behind a clock gate of its own has that gate beside its pin in place of the buffer, resized to the
+# settings' gate cell, and the gate's clock pin is fed in the same way.
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_trials 12
 set sram_wire_price 0.25
 set index 0
 foreach pin $sram_pins {
+    set gated [string match ICG* [[[$pin getInst] getMaster] getName]]
+    if {$gated} {
+        set buffer [$pin getInst]
+        set pin [dict get $sram_gates [$buffer getName]]
+        if {[info exists ::macro_gate_master] && $::macro_gate_master ne ""} {
+            $buffer swapMaster [[ord::get_db] findMaster $::macro_gate_master]
+        }
+    }
     set inst [$pin getInst]
     set macro [$inst getBBox]
     lassign [center [$pin getBBox]] pin_x pin_y
     set step [expr {round(3.0 * $dbu)}]
-    set buffer_x [expr {$pin_x < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] - $step - [$sram_buffer getWidth] : [$macro xMax] + $step}]
-    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-    $buffer setLocation $buffer_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    set width [expr {$gated ? [[$buffer getMaster] getWidth] : [$sram_buffer getWidth]}]
+    set buffer_x [expr {$pin_x < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] - $step - $width : [$macro xMax] + $step}]
+    if {$gated} {
+        $buffer setLocation $buffer_x $pin_y
+        set input [$buffer findITerm CLK]
+        puts [format "cts: %s beside %s/clk" [$buffer getName] [$inst getName]]
+    } else {
+        set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+        $buffer setLocation $buffer_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        set input [$buffer findITerm A]
+    }
     incr index
 
     set candidates {}
@@ -201,7 +243,7 @@ foreach pin $sram_pins {
     set best_score 1e9
     foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$sram_trials - 1}]] {
         set source [lindex $candidate 0]
-        [$buffer findITerm A] connect $source
+        $input connect $source
         estimate_parasitics -placement
         set error [expr {abs([latency [get_pins [$inst getName]/clk]] - $target)}]
         set score [expr {$error + $sram_wire_price * [lindex $candidate 1]}]
@@ -210,12 +252,12 @@ foreach pin $sram_pins {
             set best_error $error
             set best_score $score
         }
-        [$buffer findITerm A] disconnect
+        $input disconnect
     }
     if {$best eq ""} {
         error "no ungated clock net for [$inst getName]/clk"
     }
-    [$buffer findITerm A] connect $best
+    $input connect $best
     set reach [distance [center [[$best getFirstOutput] getBBox]] [list $pin_x $pin_y]]
     puts [format "cts: %s/clk on %s through %s, %.1f um away, %.1f ps from the registers' mean" \
         [$inst getName] [$best getName] [$buffer getName] $reach $best_error]
