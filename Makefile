@@ -85,12 +85,12 @@ flow-ci:
 early:
 	$(MAKE) -C flow signoff-early
 
-# The release's jobs share one build folder and run in turn, beside the grade's, the compact outline's and the
-# derivative's
+# The release's jobs share one build folder and run in turn, beside the grade's, the compact outline's, the
+# derivative's and the power recovery's
 ci: tools-check model-test vectors-check
-	$(MAKE) -j 4 ci-release ci-grade ci-compact ci-lanes2
+	$(MAKE) -j 5 ci-release ci-grade ci-compact ci-lanes2 ci-lowpower
 
-.PHONY: ci-release ci-grade ci-compact ci-lanes2
+.PHONY: ci-release ci-grade ci-compact ci-lanes2 ci-lowpower
 ci-release:
 	$(MAKE) -j 1 function flow-ci early eco1-function
 
@@ -102,6 +102,9 @@ ci-compact:
 
 ci-lanes2:
 	$(MAKE) -j 1 lanes2-lock lanes2-early
+
+ci-lowpower:
+	$(MAKE) -j 1 lowpower-lock lowpower-early
 
 # Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
 layout:
@@ -266,11 +269,97 @@ lanes2-drc-windows: lanes2-layout
 lanes2-early: lanes2-source
 	$(LANES2) lanes2_early
 
-# Pass SIGNOFF_FLAGS=--record to record the run. The five builds are independent and may run side by side
-# (make -j 5 signoff-builds).
+# The power recovery: release 1.2's patched source with each SRAM clock gated by its access, laid out anew at
+# 900 MHz on release 1.1's outline and pins, and signed off on the workload and in listen mode
+LOWPOWER := $(MAKE) -C flow -f lowpower.mk
+LOWPOWER_SIM := RTL_FILES=build/lowpower/src/files.f SIM=build/lowpower/sim \
+	SIM_FLAGS=+vectors=build/lowpower/src/tests/vectors \
+	BENCH_FILES="build/lowpower/src/tb/misima_sync_tb.sv build/lowpower/src/tb/core_monitor.sv"
+
+.PHONY: lowpower-source lowpower-lock lowpower-function lowpower-sim lowpower-fourstate lowpower-bench-faults \
+	lowpower-layout lowpower-views lowpower-drc-windows lowpower-early
+
+lowpower-source:
+	$(LOWPOWER) lowpower_source
+
+lowpower-lock: lowpower-source
+	signoff run signoff/misima_sync_lp.toml --only lock
+	signoff run signoff/misima_sync_lp_listen.toml --only lock
+
+lowpower-function: lowpower-source
+	signoff run signoff/misima_sync_lp.toml --only lock,design,bench
+
+lowpower-sim: lowpower-source
+	$(MAKE) sim $(LOWPOWER_SIM)
+
+lowpower-fourstate: lowpower-source
+	$(MAKE) sim-fourstate $(LOWPOWER_SIM)
+
+# Planted bench faults on the recovery's bench, run from a copy of its source as eco1-bench-faults does
+LOWPOWER_BENCH_ROOT := build/lowpower/bench_root
+
+lowpower-bench-faults: lowpower-source
+	rm -rf $(LOWPOWER_BENCH_ROOT)
+	mkdir -p $(LOWPOWER_BENCH_ROOT)
+	cp -r build/lowpower/src/. $(LOWPOWER_BENCH_ROOT)
+	cp -r Makefile tools $(LOWPOWER_BENCH_ROOT)
+	$(LOWPOWER_BENCH_ROOT)/tests/faults/bench_faults.sh $(CURDIR)/build/lowpower/bench_faults
+
+# The gated accesses that the specification names, counted by a probe beside the locked bench in the four-state
+# simulator: a bank clocked in the frozen cycle of a bank conflict (directed) and a program write into a stopped
+# core (restart). Each run must pass and reach its case at least once.
+LOWPOWER_REACH := build/lowpower/reach
+
+# $(1) run, $(2) probe count
+define reach_count
+	$(call sim_run_fourstate,$(LOWPOWER_REACH)/files.f,+test=$(1) +vectors=build/lowpower/src/tests/vectors,1) \
+		> $(LOWPOWER_REACH)/$(1).log 2>&1 || { echo "reach: run $(1) failed"; exit 1; }
+	grep -q '^BENCH PASS' $(LOWPOWER_REACH)/$(1).log || { echo "reach: run $(1) did not pass"; exit 1; }
+	awk '$$1 == "PROBE" && $$2 == "$(2)" {found = 1; count = $$3} \
+		END {if (!found) {print "reach: no $(2) count in run $(1)"; exit 1} \
+		print "reach: run $(1) makes " count " $(2)"; exit !(count > 0)}' $(LOWPOWER_REACH)/$(1).log
+endef
+
+.PHONY: lowpower-reach lowpower-reach-list lowpower-reach-fault
+lowpower-reach-list: lowpower-source
+	@mkdir -p $(LOWPOWER_REACH)
+	grep -v -E '^\s*(#|$$)' build/lowpower/src/files.f > $(LOWPOWER_REACH)/files.f
+	ls tb/macros/*.sv >> $(LOWPOWER_REACH)/files.f
+	echo $(ICG_MODEL) >> $(LOWPOWER_REACH)/files.f
+	printf '%s\n' build/lowpower/src/tb/misima_sync_tb.sv build/lowpower/src/tb/core_monitor.sv \
+		tests/probes/gated_access.sv >> $(LOWPOWER_REACH)/files.f
+
+lowpower-reach: lowpower-reach-list
+	$(call reach_count,directed,bank_conflict_access)
+	$(call reach_count,restart,stopped_program_write)
+
+# The reach check must fail where a run never makes its case: restart has no bank conflict
+lowpower-reach-fault: lowpower-reach-list
+	! $(MAKE) --no-print-directory lowpower-reach-one REACH_RUN=restart REACH_COUNT=bank_conflict_access \
+		> $(LOWPOWER_REACH)/fault.log 2>&1
+	grep '^reach: run restart makes 0 bank_conflict_access' $(LOWPOWER_REACH)/fault.log
+
+.PHONY: lowpower-reach-one
+lowpower-reach-one:
+	$(call reach_count,$(REACH_RUN),$(REACH_COUNT))
+
+lowpower-layout: lowpower-source
+	$(LOWPOWER) lowpower
+
+lowpower-views: lowpower-layout views
+	$(LOWPOWER) -j 3 lowpower_views
+
+lowpower-drc-windows: lowpower-layout
+	$(LOWPOWER) check_drc_windows
+
+lowpower-early: lowpower-source
+	$(LOWPOWER) lowpower_early
+
+# Pass SIGNOFF_FLAGS=--record to record the run. The six builds are independent and may run side by side
+# (make -j 6 signoff-builds); the recovery's two configurations share one build.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-builds release-builds eco1-builds grade-builds compact-builds lanes2-builds
+.PHONY: signoff-builds release-builds eco1-builds grade-builds compact-builds lanes2-builds lowpower-builds
 release-builds: layout views drc-windows sim-fourstate
 
 eco1-builds: release-builds eco1-layout eco1-views eco1-drc-windows eco1-fourstate
@@ -281,7 +370,10 @@ compact-builds: compact-layout compact-views compact-drc-windows compact-foursta
 
 lanes2-builds: lanes2-layout lanes2-views lanes2-drc-windows lanes2-fourstate
 
-signoff-builds: eco1-builds grade-builds compact-builds lanes2-builds
+lowpower-builds: lowpower-layout lowpower-views lowpower-drc-windows lowpower-fourstate lowpower-reach \
+	lowpower-reach-fault
+
+signoff-builds: eco1-builds grade-builds compact-builds lanes2-builds lowpower-builds
 
 signoff: signoff-builds
 	signoff run signoff/misima_sync.toml $(SIGNOFF_FLAGS)
@@ -289,6 +381,8 @@ signoff: signoff-builds
 	signoff run signoff/misima_sync_1ghz.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_compact.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_lanes2.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/misima_sync_lp.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/misima_sync_lp_listen.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/sim
