@@ -126,6 +126,11 @@ samples, so a ``pinld`` takes one sample word and the sample index grows by two.
 (4 words) beside the input register's 2 words, so ``in_ready`` falls after 6 sample words that the core has not
 taken, against 10 at four lanes. The scratchpad holds 512 vectors at addresses 0 to 511.
 
+The power recovery (specification, Power recovery) has release 1.2's function, period, budgets, ports and pins, in
+the same places, and release 1.1's abstract. Every cycle seen at the ports is release 1.2's. Inside, each SRAM's
+clock stops in every cycle in which the SRAM is neither read nor written, so the block draws less supply current
+while the core waits for samples. In scan shift ``scan_en`` keeps every SRAM clock running, as in release 1.2.
+
 Handshakes
 ==========
 

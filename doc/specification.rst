@@ -443,7 +443,8 @@ end of its last EX cycle.
 
 A frozen stage gives its memory no new access. The wrapper of each memory captures the word read into a hold
 register in the first frozen cycle after the read, and the stage reads the hold register until it moves on. This
-covers the bundle in FE2 and load data in EX2, whatever the macro's output does on idle cycles.
+covers the bundle in FE2 and load data in EX2, whatever the macro's output does on idle cycles. The power recovery
+gates each macro's clock and has no hold register in the program memory (Power recovery).
 
 In a bank conflict the load accesses the macro in the frozen cycle and the store in the next cycle. The load's
 word is on the macro output during the store cycle, and it is captured into the bank's hold register at the end
@@ -1544,6 +1545,219 @@ keep-out start at 69.8%, which the floorplan check holds within 1.5 points. The 
 free rows and swells cells where the routes would need more than 80% of a gcell's tracks; with its default aim the
 global route left one track over after repair at the south edge beside the program pair's halo.
 
+Power recovery
+==============
+
+The block spends most of its life in listen mode, and its SRAMs take most of its power. Each kit SRAM's Liberty
+view charges 1.345 pJ on every clock edge, rising and falling, whatever ``ce_in`` is, so a macro whose clock runs
+costs 2 x 1.345 pJ x 900 MHz = 2.421 mW whether it is accessed or not. In release 1.2 the six macros are clocked
+on every cycle and take 14.5 mW of its 33.37 mW on the workload, beside the 10.0 mW that sign-off adds for the
+requirements' SRAM power and 0.77 mW of SRAM leakage. The power recovery is release 1.2's function with each
+macro's clock gated by its own access, laid out anew at 900 MHz on release 1.1's outline, pins, keep-out and
+abstract, so that it drops into release 1.2's site. Releases 1.1 to 1.5 stay as they are.
+
+The recovery keeps release 1.2's limits: 1.111 ns in ``func`` and 10 ns in ``shift`` at SS (0.63 V, 100 C), hold
+at FF, 30 ps of setup and 8 ps of hold uncertainty, 5% OCV, the port budgets, an IR drop of at most 3% per rail,
+signals up to M7 and supply up to M9, RVT at least 30% and SLVT at most 35% of cells, at most 20 cycles a vector
+and at least 180 MS/s at four lanes, and a die of at most 15,460 um2. Power at TT, with the requirements' SRAM
+power, must be at most 25.5 mW on the testbench run ``workload`` and at most 20.5 mW on the run ``rate80``, the
+detector fed at the 80 MHz channel's rate. One build is signed off twice, once on each run.
+
+Clock gates
+-----------
+
+Each SRAM wrapper drives its macro's clock through a clock gate of its own (``clock_gate``, test enable on
+``scan_en``). The gate's enable is the wrapper's ``access``, the same net as the macro's ``ce_in``, so the gate
+opens in exactly the cycles in which the macro is read or written. In shift the test enable keeps every macro
+clocked, as in release 1.2. A macro whose gate is closed keeps its last output, where release 1.2's model gives an
+unknown word on an idle edge.
+
+A frozen stage makes no access of its own, so the program memory is stopped in every frozen cycle and each
+scratchpad bank in every cycle without a load or store to it. Two accesses still reach a macro while the core is
+frozen, and the gate passes both.
+
+- In a bank conflict (a ``vload`` and a ``vstore`` in EX on the same bank) the load reads the bank in the frozen
+  cycle and the store writes it in the next cycle (The freeze). The bank is clocked in both cycles. An enable built
+  as "request and not frozen" would block the load's edge, and EX2 would read a stale hold register. The bench's
+  ``directed`` run reaches this case three times, and ``random`` and ``stall`` reach it too.
+- A program write reaches the program memory while the core is stopped (Stop, flush and restart). The bench's
+  ``restart`` run makes 5,284 such writes, and every run makes some.
+
+The counts come from a probe that is compiled beside the testbench and counts, in the four-state simulator, the
+cycles in which a bank is accessed while ``bank_conflict`` is high and the program writes while the core is frozen
+(``make lowpower-reach``). The probe check fails where a run does not reach its case, and it was seen to fail on
+``restart``, which makes no bank conflict (``make lowpower-reach-fault``).
+
+Scratchpad hold registers
+-------------------------
+
+The scratchpad keeps its hold registers and read select. In a bank conflict the store's write edge, in the cycle
+after the load's read, changes the macro output (the model gives an unknown word on a write) before EX2 takes the
+load's word, so the word must be held outside the macro. A load in EX2 that is frozen for another cause needs no
+hold register under the gate, but the select cannot tell the two causes apart without the conflict state, and the
+register costs no clock power while its own gate is closed.
+
+Program memory without a hold register
+--------------------------------------
+
+The program memory's hold register (96 flops, their clock gates and the read select) is removed, because the gated
+macro holds FE2's word whenever FE2 is frozen. The argument rests on four facts of the design.
+
+1. FE2's word is taken only at an edge where the core is not frozen and ``fetch_valid`` is high, and at every such
+   edge the program memory is accessed (FE1 reads whenever the core is not frozen). The word that FE2 takes is
+   therefore the macro output after the last access before that cycle.
+2. While the core is frozen, FE1 makes no read, except in the cycle of a restart, which reads address 0. The only
+   other access is a program write.
+3. A program write comes only while the core is stopped. The program header stops the core and flushes every stage
+   one edge after it is decoded, which clears ``fetch_valid``. The first payload word follows the header, and the
+   write of a bundle comes one cycle after its second word, so every write follows that flush. The last bundle is
+   written one cycle before the restart (Corner cases), and no payload follows the last one, so no write follows a
+   restart until the next header.
+4. ``fetch_valid`` is set only by a restart, whose own access reads address 0.
+
+After the last non-frozen access the macro output is the word read for FE2. If the core then freezes, it makes no
+access until it runs again (fact 2), unless it is stopped by a program header. In the first case the output still
+holds the word when FE2 takes it (fact 1). In the second case ``fetch_valid`` is cleared before any write (fact 3),
+and FE2 takes nothing until the restart has read address 0, after every write (facts 3 and 4). A restart that
+comes while the core is frozen for another cause reads address 0 in that cycle, and that word is held until FE2
+takes it. In every case FE2 takes the word that release 1.2 takes from the macro or from its hold register, so the
+function is unchanged. With the register gone, the fetch path loses a multiplexer level, and the wrappers of the
+program memory keep only the macro and its gate.
+
+Budget
+------
+
+The detector makes one store and two loads a vector, each to one bank of two macros, in 12.1 cycles, so the
+scratchpad is clocked 6 of the 4 x 12.1 = 48.4 macro clocks that it takes ungated. Gated, it takes 9.68 x 6 / 48.4
+= 1.2 mW instead of 9.68 mW, and the workload should fall by about 8.5 mW to about 24.9 mW. On the workload the core
+seldom freezes, so the program memory's 4.84 mW stays. The six gates drive 0.025 pF clock pins, about 0.07 mW
+together. The limit of 25.5 mW leaves about 0.5 mW, about 6% of the cells' power, for the new layout's own tree
+and sizing. A scratchpad gate that ignores the bank clocks 12 macro clocks a vector and gives about 26.1 mW, which
+fails the limit.
+
+On ``rate80`` the core runs 12.1 of every 45 cycles (four lanes at 20 M vectors a second), so the gated program
+memory takes 4.84 x 12.1 / 45 = 1.30 mW and the scratchpad 1.2 x 12.1 / 45 = 0.33 mW. With the 10.0 mW of the
+requirements' SRAM power and 0.77 mW of leakage the SRAMs take about 12.4 mW. Release 1.2 measures 28.39 mW on
+``rate80`` (25.32 mW in its macros), with the same sign-off power check and the same parasitics, so the
+recovery should come to about 28.39 - (14.53 - 1.63) = 15.5 mW in listen mode. The limit of 20.5 mW
+adds release 1.2's whole cell power on the workload, 8.0 mW (33.37 mW less 25.37 mW in its macros), to the gated SRAMs' 12.4 mW. The cells cannot exceed
+that at a quarter of the activity, so the limit holds for a correct gate, and it fails with the program memory left
+ungated (3.5 mW more). The 10.0 mW of the requirements' SRAM power is charged whatever the activity, so it stays
+in every figure.
+
+Timing and layout
+-----------------
+
+A gate's enable is set up to the gate's own clock pin, which the tree reaches a gate delay before the macro pin.
+The scratchpad enable (bank select from the scalar operand through the conflict logic) is the path that missed by
+110 ps in the first synthesis of release 1.1, so the six enable paths are read at placement and after global route
+(``scripts/gate_paths.tcl``). Hold on an enable is easier than on ``ce_in``, because the gate's clock pin is reached
+earlier.
+
+The clock tree is built as in release 1.1 (Clock tree), with the macro gates in place of the SRAM clock buffers.
+Each gate stands 3 um off its macro's clock pin, on the pin's edge, drives only that pin, and is fed from the
+ungated net that brings the macro pin nearest the registers' mean latency. The gates are ``ICGx2_ASAP7_75t_L`` in
+the layout, so that the gate's own delay and slew on the macro pin match the buffer that they replace. The gated
+macro pins are held to the same skew rule as the registers. Floorplan, pins, power grid and spare plan are release
+1.1's, from the shared stage scripts with the recovery's settings.
+
+Size
+----
+
+Without the program memory's hold register, the recovery's scan netlist takes 5,241.1 um2 of cells, 6.8 um2 more
+than release 1.1's own scan netlist, so it starts at 54.3% of the 14,259.5 um2 free of the keep-out, within 1.5
+points of release 1.1's 54%. The floorplan check holds it there.
+
+Power by cause
+--------------
+
+Sign-off's power check, on the final netlist with extracted parasitics at TT, gives the figures below for release
+1.2 and the recovery (run 22). Sign-off adds the requirements' SRAM power (10.0 mW) to the macro figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.2, ``workload``
+     - Recovery, ``workload``
+     - Release 1.2, ``rate80``
+     - Recovery, ``rate80``
+   * - Total
+     - 33.37
+     - 24.71
+     - 28.39
+     - 15.41
+   * - Macros
+     - 25.37
+     - 16.86
+     - 25.32
+     - 12.47
+   * - Clock network
+     - 1.65
+     - 1.59
+     - 1.04
+     - 0.93
+   * - Sequential
+     - 2.90
+     - 2.77
+     - 1.03
+     - 1.00
+   * - Combinational
+     - 3.46
+     - 3.49
+     - 1.00
+     - 1.01
+   * - Leakage
+     - 0.78
+     - 0.78
+     - 0.78
+     - 0.78
+
+Each gated scratchpad macro takes 0.31 mW of clock power on the workload (1.23 mW for the four, against 1.2 mW in
+the budget), and each program memory macro 0.68 mW on ``rate80`` (1.35 mW against 1.30 mW). The listen figure,
+15.41 mW, is within 0.1 mW of the 15.5 mW expected from release 1.2's own.
+
+``scripts/power_by_unit.py`` sums sign-off's instance table by unit. Synthesis flattens the design, so a cell with no
+unit in its name is given the unit of the registers that it feeds. After the gates the largest consumers among the
+cells are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``workload`` (mW)
+     - ``rate80`` (mW)
+     - Registers and clock gates of the unit (mW, ``workload``)
+   * - Complex multiplier
+     - 2.28
+     - 0.64
+     - 0.93
+   * - Operand network
+     - 2.06
+     - 0.59
+     - 0.80
+   * - Clock tree buffers
+     - 1.43
+     - 0.85
+     - not applicable
+
+The complex multiplier's operand registers load only on a V3 bundle, and its stage registers only with a multiply
+in flight, so every toggle in it comes from a multiply that the kernel issues. Its power follows the kernel and is
+not changed in the block.
+
+The operand network's registers stand behind one gate per slot that opens only when the slot reads, and most of
+its power is in the forwarding multiplexers, which see every result bus change. Isolating their inputs would add a
+gate level to the one-cycle loop, the block's worst path (Timing margins), so no change is made.
+
+The clock tree's buffers take 0.85 mW on ``rate80``, and 0.63 mW of it is in the 60 buffers above the clock
+gates, which run on every cycle. They drive the clock pins of the 144 clock gates (59 of them ``ICGx8DC``, whose
+clock pin is 5.7 fF against 2.1 fF for the smaller gates) and the 237 flops without a gate: the 62 spare flops,
+which must stay clocked for an engineering change, and the control of the input parser and the report path, which
+see every cycle. The branches behind the gates take 0.23 mW. Moving the gates up the tree, with one gate for all the
+core's branches above the gates of its units, would remove part of the 0.63 mW, but it changes the clock structure
+of every unit and the tree that balances them. With 0.8 mW of margin on the workload and 5.1 mW in listen mode,
+this is not done in this release, and it stays open.
+
 Corner cases
 ============
 
@@ -1582,7 +1796,8 @@ Units
      - Contents
    * - Fetch
      - ``fetch``
-     - program counter, branch target, program memory wrappers with their hold registers
+     - program counter, branch target, program memory wrappers with their hold registers (without them in the
+       power recovery)
    * - Decode
      - ``decode``
      - bundle register, slot decode, freeze, issue and write-back control, status flags and counters
