@@ -305,43 +305,82 @@ lowpower-bench-faults: lowpower-source
 	cp -r Makefile tools $(LOWPOWER_BENCH_ROOT)
 	$(LOWPOWER_BENCH_ROOT)/tests/faults/bench_faults.sh $(CURDIR)/build/lowpower/bench_faults
 
-# The gated accesses that the specification names, counted by a probe beside the locked bench in the four-state
-# simulator: a bank clocked in the frozen cycle of a bank conflict (directed) and a program write into a stopped
-# core (restart). Each run must pass and reach its case at least once.
+# The gated SRAM clocks, checked by a probe beside the locked bench in the four-state simulator. Every run must pass
+# with no macro clock edge in a cycle that does not access the macro and none missed, no program write while FE2 is
+# valid or together with a fetch read, and FE2 taking the word last read, against a shadow copy of the program.
+# directed must clock a bank in the frozen cycle of a bank conflict and restart must write into a stopped core.
 LOWPOWER_REACH := build/lowpower/reach
+LOWPOWER_RUNS := $(TESTS)
 
-# $(1) run, $(2) probe count
-define reach_count
-	$(call sim_run_fourstate,$(LOWPOWER_REACH)/files.f,+test=$(1) +vectors=build/lowpower/src/tests/vectors,1) \
-		> $(LOWPOWER_REACH)/$(1).log 2>&1 || { echo "reach: run $(1) failed"; exit 1; }
-	grep -q '^BENCH PASS' $(LOWPOWER_REACH)/$(1).log || { echo "reach: run $(1) did not pass"; exit 1; }
-	awk '$$1 == "PROBE" && $$2 == "$(2)" {found = 1; count = $$3} \
-		END {if (!found) {print "reach: no $(2) count in run $(1)"; exit 1} \
-		print "reach: run $(1) makes " count " $(2)"; exit !(count > 0)}' $(LOWPOWER_REACH)/$(1).log
-endef
+# $(1) file list, $(2) run, $(3) log
+probe_run = { $(call sim_run_fourstate,$(1),+test=$(2) +vectors=build/lowpower/src/tests/vectors,1) > $(3) 2>&1 \
+	|| { echo "reach: run $(2) failed"; exit 1; }; } && \
+	{ grep -q '^BENCH PASS' $(3) || { echo "reach: run $(2) did not pass"; exit 1; }; }
 
-.PHONY: lowpower-reach lowpower-reach-list lowpower-reach-fault
+# $(1) log, $(2) probe count, $(3) test on the summed count, $(4) what the count must be
+probe_sum = awk '$$1 == "PROBE" && $$2 == "$(2)" {found = 1; count += $$3} \
+	END {if (!found) {print "reach: no $(2) count in $(1)"; exit 1} \
+	run = FILENAME; sub(/.*\//, "", run); sub(/\.log$$/, "", run); \
+	print "reach: " run " makes " count " $(2), " ($(3) ? "as" : "not as") " required ($(4))"; \
+	exit !($(3))}' $(1)
+
+.PHONY: lowpower-reach lowpower-reach-list lowpower-reach-fault lowpower-gate-fault
 lowpower-reach-list: lowpower-source
 	@mkdir -p $(LOWPOWER_REACH)
 	grep -v -E '^\s*(#|$$)' build/lowpower/src/files.f > $(LOWPOWER_REACH)/files.f
 	ls tb/macros/*.sv >> $(LOWPOWER_REACH)/files.f
 	echo $(ICG_MODEL) >> $(LOWPOWER_REACH)/files.f
 	printf '%s\n' build/lowpower/src/tb/misima_sync_tb.sv build/lowpower/src/tb/core_monitor.sv \
-		tests/probes/gated_access.sv >> $(LOWPOWER_REACH)/files.f
+		scripts/gated_access_probe.sv >> $(LOWPOWER_REACH)/files.f
 
 lowpower-reach: lowpower-reach-list
-	$(call reach_count,directed,bank_conflict_access)
-	$(call reach_count,restart,stopped_program_write)
+	@for run in $(LOWPOWER_RUNS); do \
+		$(call probe_run,$(LOWPOWER_REACH)/files.f,$$run,$(LOWPOWER_REACH)/$$run.log); \
+		$(call probe_sum,$(LOWPOWER_REACH)/$$run.log,idle_macro_edges,count == 0,none) || exit 1; \
+		$(call probe_sum,$(LOWPOWER_REACH)/$$run.log,missed_macro_edges,count == 0,none) || exit 1; \
+		$(call probe_sum,$(LOWPOWER_REACH)/$$run.log,write_while_fetched,count == 0,none) || exit 1; \
+		$(call probe_sum,$(LOWPOWER_REACH)/$$run.log,read_with_write,count == 0,none) || exit 1; \
+		$(call probe_sum,$(LOWPOWER_REACH)/$$run.log,fetch_mismatch,count == 0,none) || exit 1; \
+		$(call probe_sum,$(LOWPOWER_REACH)/$$run.log,fetch_takes,count > 0,at least one) || exit 1; \
+		$(call probe_sum,$(LOWPOWER_REACH)/$$run.log,restart_cancelled,count >= 0,counted) || exit 1; \
+	done
+	$(call probe_sum,$(LOWPOWER_REACH)/directed.log,bank_conflict_access,count > 0,at least one)
+	$(call probe_sum,$(LOWPOWER_REACH)/restart.log,stopped_program_write,count > 0,at least one)
 
 # The reach check must fail where a run never makes its case: restart has no bank conflict
-lowpower-reach-fault: lowpower-reach-list
-	! $(MAKE) --no-print-directory lowpower-reach-one REACH_RUN=restart REACH_COUNT=bank_conflict_access \
-		> $(LOWPOWER_REACH)/fault.log 2>&1
-	grep '^reach: run restart makes 0 bank_conflict_access' $(LOWPOWER_REACH)/fault.log
+lowpower-reach-fault: lowpower-reach
+	! $(call probe_sum,$(LOWPOWER_REACH)/restart.log,bank_conflict_access,count > 0,at least one) \
+		> $(LOWPOWER_REACH)/reach_fault.log
+	grep '^reach: restart makes 0 bank_conflict_access, not as required' $(LOWPOWER_REACH)/reach_fault.log
 
-.PHONY: lowpower-reach-one
-lowpower-reach-one:
-	$(call reach_count,$(REACH_RUN),$(REACH_COUNT))
+# The probe's checks must fail on two copies: one with the scratchpad gates held open, which the bench passes (idle
+# edges), and one whose program memory gate passes no write (FE2 takes words that the shadow copy does not hold)
+LOWPOWER_GATE_FAULT := $(LOWPOWER_REACH)/gate_held_open
+LOWPOWER_WRITE_FAULT := $(LOWPOWER_REACH)/write_blocked
+GATE_HELD_OPEN := s/\.enable      (access)/.enable      (1\x27b1)/
+WRITE_BLOCKED := s/\.enable      (access)/.enable      (access \&\& !write)/
+
+# $(1) folder, $(2) wrapper, $(3) sed script on its gate's enable
+define probe_copy
+	@mkdir -p $(1)
+	sed '$(3)' build/lowpower/src/rtl/$(2).sv > $(1)/$(2).sv
+	! cmp -s build/lowpower/src/rtl/$(2).sv $(1)/$(2).sv
+	sed 's|^build/lowpower/src/rtl/$(2).sv$$|$(1)/$(2).sv|' $(LOWPOWER_REACH)/files.f > $(1)/files.f
+	! cmp -s $(LOWPOWER_REACH)/files.f $(1)/files.f
+endef
+
+lowpower-gate-fault: lowpower-reach-list
+	$(call probe_copy,$(LOWPOWER_GATE_FAULT),sram_128x64,$(GATE_HELD_OPEN))
+	$(call probe_run,$(LOWPOWER_GATE_FAULT)/files.f,workload,$(LOWPOWER_GATE_FAULT)/workload.log)
+	! $(call probe_sum,$(LOWPOWER_GATE_FAULT)/workload.log,idle_macro_edges,count == 0,none) \
+		> $(LOWPOWER_GATE_FAULT)/check.log
+	grep '^reach: workload makes [1-9][0-9]* idle_macro_edges, not as required' $(LOWPOWER_GATE_FAULT)/check.log
+	$(call probe_copy,$(LOWPOWER_WRITE_FAULT),sram_256x32,$(WRITE_BLOCKED))
+	$(call sim_run_fourstate,$(LOWPOWER_WRITE_FAULT)/files.f,+test=restart +vectors=build/lowpower/src/tests/vectors,1) \
+		> $(LOWPOWER_WRITE_FAULT)/restart.log 2>&1 || echo "reach: the bench also fails on this copy"
+	! $(call probe_sum,$(LOWPOWER_WRITE_FAULT)/restart.log,fetch_mismatch,count == 0,none) \
+		> $(LOWPOWER_WRITE_FAULT)/check.log
+	grep '^reach: restart makes [1-9][0-9]* fetch_mismatch, not as required' $(LOWPOWER_WRITE_FAULT)/check.log
 
 lowpower-layout: lowpower-source
 	$(LOWPOWER) lowpower
@@ -371,7 +410,7 @@ compact-builds: compact-layout compact-views compact-drc-windows compact-foursta
 lanes2-builds: lanes2-layout lanes2-views lanes2-drc-windows lanes2-fourstate
 
 lowpower-builds: lowpower-layout lowpower-views lowpower-drc-windows lowpower-fourstate lowpower-reach \
-	lowpower-reach-fault
+	lowpower-reach-fault lowpower-gate-fault
 
 signoff-builds: eco1-builds grade-builds compact-builds lanes2-builds lowpower-builds
 

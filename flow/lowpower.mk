@@ -76,6 +76,14 @@ $(REPORTS)/gate_paths_placed.txt: $(BUILD)/7_detail.odb $(SCRIPTS)/gate_paths.tc
 $(REPORTS)/gate_paths_routed.txt: $(BUILD)/10_route_global.odb $(SCRIPTS)/gate_paths.tcl
 	STAGE=10_route_global REPORT=$@ $(call layout_script,$(SCRIPTS)/gate_paths.tcl,gate_paths_routed)
 
+# The enable report must stop on release 1.1's placed design, whose SRAM clocks have no gate
+.PHONY: gate_paths_fault
+gate_paths_fault: $(SCRIPTS)/gate_paths.tcl | $(ROOT)/build/flow/7_detail.odb
+	@mkdir -p $(BUILD)/fault
+	! BUILD=$(ROOT)/build/flow STAGE=7_detail REPORT=$(BUILD)/fault/gate_paths.txt \
+		$(call layout_script,$(SCRIPTS)/gate_paths.tcl,gate_paths_fault) > $(BUILD)/fault/gate_paths.log 2>&1
+	grep 'u_fetch.u_program_high.u_macro/clk is driven by the clk port, not by a clock gate' $(LOGS)/gate_paths_fault.log
+
 # The recovery's layout to GDS with the project's checks, and the floorplan and scan targets on the placed design
 .PHONY: lowpower lowpower_views lowpower_power_sources lowpower_early
 lowpower: backend check check-fault check-chain-fault check-spares check-spares-fault gate_paths lowpower_power_sources
@@ -85,8 +93,9 @@ lowpower_power_sources: $(BUILD)/7_detail.odb $(SCRIPTS)/power_sources.tcl
 	DEF=$(BUILD)/7_detail.def SOURCES=$(REPORTS)/power_sources.txt $(call openroad,$(SCRIPTS)/power_sources.tcl)
 	cmp $(REPORTS)/power_sources.txt $(ROOT)/flow/power_sources.txt
 
-# Hand-off views of the recovery, with the abstract held to release 1.1's
-lowpower_views: views check_views check_sdc_period_fault check_abstract_fault
+# Hand-off views of the recovery, with the abstract held to release 1.1's, and the enable report's fault, which
+# reads release 1.1's placed design
+lowpower_views: views check_views check_sdc_period_fault check_abstract_fault gate_paths_fault
 
 # Early sign-off run on the recovery's placed design
 lowpower_early: early

@@ -35,6 +35,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     set name [$inst getName]
     set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "$name/clk is driven by the clk port, not by a clock gate"
+    }
     set gate [$driver getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
         error "$name/clk is driven by [$gate getName], not by a clock gate"

@@ -20,9 +20,7 @@ memory's hold register and read select removed. Apply after eco/rtl.patch.
    end
  
 -  // Hold the word in the wrapper while FE2 is frozen
-+  // The word in FE2 is the macro output. While FE2 is frozen the program memory is accessed only by a restart,
-+  // which reads the first bundle, or by a program write, which comes after the flush of a program header and
-+  // before the restart that reads again, so the gated macros hold FE2's word without a hold register.
++  // Mark FE2 valid from the restart
    always_ff @(posedge clk) begin
      if (reset || core_flush) begin
        fetched <= 1'b0;
@@ -41,6 +39,8 @@ memory's hold register and read select removed. Apply after eco/rtl.patch.
 -    hold_selected <= use_hold;
 -  end
 -
++  // Program memory. FE2 reads the macros directly: while it waits, only a program write or a restart clocks them,
++  // and neither leaves a word that FE2 takes before the next read.
    sram_256x64 u_program_low (
      .clk       (clk),
      .access    (access),
@@ -69,7 +69,7 @@ memory's hold register and read select removed. Apply after eco/rtl.patch.
    logic        hold_clock;
 +  logic        macro_clock;
 +
-+  // Macro, clocked only in a cycle that reads or writes it, so that an idle macro holds its last word
++  // Clock the macro only when it is accessed, so that an idle macro holds its last word
 +  clock_gate u_macro_gate (
 +    .clk         (clk),
 +    .enable      (access),
@@ -88,7 +88,7 @@ memory's hold register and read select removed. Apply after eco/rtl.patch.
 +++ b/rtl/sram_256x32.sv
 @@ -1,4 +1,4 @@
 -// 256 x 32 SRAM wrapper
-+// 256 x 32 SRAM wrapper of the program memory, with the macro clock gated by the access
++// 256 x 32 program memory wrapper
  
  module sram_256x32 (
    input  logic        clk,
@@ -107,7 +107,7 @@ memory's hold register and read select removed. Apply after eco/rtl.patch.
 -  logic        hold_clock;
 +  logic macro_clock;
 +
-+  // Macro, clocked only in a cycle that reads or writes it, so that an idle macro holds its last word
++  // Clock the macro only when it is accessed, so that an idle macro holds its last word
 +  clock_gate u_macro_gate (
 +    .clk         (clk),
 +    .enable      (access),
@@ -147,7 +147,7 @@ memory's hold register and read select removed. Apply after eco/rtl.patch.
 +++ b/rtl/sram_256x64.sv
 @@ -1,4 +1,4 @@
 -// 256 x 64 SRAM wrapper
-+// 256 x 64 SRAM wrapper of the program memory, with the macro clock gated by the access
++// 256 x 64 program memory wrapper
  
  module sram_256x64 (
    input  logic        clk,
@@ -166,7 +166,7 @@ memory's hold register and read select removed. Apply after eco/rtl.patch.
 -  logic        hold_clock;
 +  logic macro_clock;
 +
-+  // Macro, clocked only in a cycle that reads or writes it, so that an idle macro holds its last word
++  // Clock the macro only when it is accessed, so that an idle macro holds its last word
 +  clock_gate u_macro_gate (
 +    .clk         (clk),
 +    .enable      (access),
