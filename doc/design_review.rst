@@ -717,3 +717,94 @@ study and the release run.
 The reviewer also noted that the halos of scratchpad bank 1 and the program pair meet at x = 50.04 um, which splits
 the rows into two areas. The specification states it; run 20's congestion maps show that corner as the hottest area
 of every candidate.
+
+Findings of the review of the power recovery
+============================================
+
+The recovery's limits and plan were reviewed by one reviewer before the work began, with findings W1 to W3. The
+recovery's section of the specification, the interface page and the RTL patch were then reviewed by one reviewer
+who had no part in them and read only those, with findings R1 to R8. Run 22 holds the figures before and after the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - A single workload goal of 27.0 mW passes a program memory gate left out or held open (about 24.9 mW) and a
+       scratchpad gate that ignores the bank (about 26.1 mW).
+     - serious
+     - The workload goal is 25.5 mW, and a second configuration on the same build takes power on ``rate80`` with a
+       goal of 20.5 mW. Release 1.2 is measured on ``rate80`` the same way.
+     - sign-off's power check and goals in both configurations (24.71 mW and 15.41 mW in run 22); release 1.2's
+       28.39 mW on ``rate80``; see R1 for what the listen goal cannot see
+   * - W2
+     - A mutant that holds a gate's enable high changes only an idle macro's clock, so every run passes; a mutant in
+       a kept program-memory hold select is reached by no case once the macro holds its output.
+     - serious
+     - The gate's enable is the same net as ``ce_in``. The program memory's hold register and select are removed,
+       with the case analysis in full in the specification. Survivors are listed, and the design is not changed to
+       remove one.
+     - sign-off's mutant check on the recovery's copy (30 of 30 and 20 of 20 caught, none surviving); the probe's
+       edge count, which fails with the scratchpad gates held open (42,872 idle edges) where the bench passes
+   * - W3
+     - An enable built as "request and not frozen" blocks the load's edge in the frozen cycle of a bank conflict,
+       and EX2 reads a stale hold register; program writes reach the program memory while the core is stopped.
+     - minor
+     - The gate's enable is exactly the wrapper's ``access``; the specification names both gated cases.
+     - the probe's reach counts: ``directed`` clocks a bank in 3 conflict cycles, ``restart`` makes 5,284 writes
+       into a stopped core
+   * - R1
+     - With the program memory left ungated, ``rate80`` comes to about 19 mW, under the 20.5 mW goal, and the
+       workload does not change, so no power goal holds that gate. The specification said the listen goal fails.
+     - serious
+     - The specification says that neither goal sees that gate and that the probe's edge count holds every gate.
+       The locked goal is not the project's to change.
+     - the probe's idle and missed edge counts in all nine runs, and its fault with the gates held open
+   * - R2
+     - A program header decoded in the cycle of the last write of a restarting packet puts the restart and the new
+       flush at one edge; the case analysis did not settle it.
+     - serious
+     - A fifth fact: a header in that cycle cancels the pending restart, and a flush clears ``fetch_valid`` ahead
+       of a restart at the same edge; the interface page gains the row. The bench never reaches the case.
+     - the probe's ``write_while_fetched`` and ``read_with_write`` counts (0 in every run) and its count of
+       cancelled restarts (0 in every run, so the case itself rests on the argument)
+   * - R3
+     - The list of frozen accesses left out the restart read, and the write count did not test the removed hold
+       register.
+     - minor
+     - The section says that the restart reads while the core runs. The probe compares each word that FE2 takes
+       with a shadow copy of the program.
+     - the shadow compare in all nine runs, and its fault with the program gate blocking writes
+   * - R4
+     - Fact 3 put the flush one edge earlier than Stop, flush and restart does.
+     - minor
+     - The facts give the cycles from the header's cycle H: stop from H + 1, flush at the end of H + 1, first write
+       in H + 3.
+     - none needed
+   * - R5
+     - The removed ``read_done`` suggested that a fetch read and a program write could meet.
+     - minor
+     - Fact 5 states that they never do.
+     - the probe's ``read_with_write`` count, 0 in every run
+   * - R6
+     - The enable paths' budget was not derived.
+     - minor
+     - The section gives the slack of the six enables and of their ``ce_in`` after global route, the cost of the
+       gate, and the fallback.
+     - ``scripts/gate_paths.tcl`` at placement and global route, sign-off's slack check
+   * - R7
+     - The starting utilization did not say that it counts the macros.
+     - minor
+     - The section gives the macros' 2,498.0 um2 in the sum.
+     - the floorplan check's band
+   * - R8
+     - The fetch comment sat over the wrong block, and the wrapper titles were long; ``fetched`` looked unread.
+     - minor
+     - The comment moved over the macros, the titles were shortened, and ``fetched`` drives ``fetch_valid``.
+     - none needed

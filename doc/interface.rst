@@ -208,6 +208,10 @@ Every place where two requests meet on one resource has the outcome below, or th
    * - Program packet while the core runs, waits for samples or waits on a full report path
      - the core is stopped and flushed; the write proceeds; the header's restart bit decides whether it restarts
        at address 0
+   * - Program header taken right behind the last word of a program packet whose restart bit is set (decoded in
+       the cycle in which that packet's last bundle is written)
+     - the restart is cancelled; the core stays stopped and the new packet is written, and its own restart bit
+       decides whether the core restarts
    * - Program packet and a ``pinld`` waiting in EX
      - the ``pinld`` is flushed and takes no samples
    * - Program packet and a ``report`` in EX

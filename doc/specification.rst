@@ -1574,7 +1574,8 @@ unknown word on an idle edge.
 
 A frozen stage makes no access of its own, so the program memory is stopped in every frozen cycle and each
 scratchpad bank in every cycle without a load or store to it. Two accesses still reach a macro while the core is
-frozen, and the gate passes both.
+frozen, and the gate passes both. (The restart's read of address 0 comes in a cycle in which the core runs, because
+the flush before it has cleared every cause of a freeze.)
 
 - In a bank conflict (a ``vload`` and a ``vstore`` in EX on the same bank) the load reads the bank in the frozen
   cycle and the store writes it in the next cycle (The freeze). The bank is clocked in both cycles. An enable built
@@ -1583,10 +1584,14 @@ frozen, and the gate passes both.
 - A program write reaches the program memory while the core is stopped (Stop, flush and restart). The bench's
   ``restart`` run makes 5,284 such writes, and every run makes some.
 
-The counts come from a probe that is compiled beside the testbench and counts, in the four-state simulator, the
-cycles in which a bank is accessed while ``bank_conflict`` is high and the program writes while the core is frozen
-(``make lowpower-reach``). The probe check fails where a run does not reach its case, and it was seen to fail on
-``restart``, which makes no bank conflict (``make lowpower-reach-fault``).
+The counts come from a probe that is compiled beside the testbench, which it does not change, and runs with it in
+the four-state simulator (``make lowpower-reach``). In every run it also counts each macro's clock edges against
+its accesses, and must find none beyond them and none missing, so it holds every gate to its enable: with the
+scratchpad gates held open the bench still passes, and the probe finds 42,872 idle edges on the workload. The
+same probe checks the argument below (``write_while_fetched``, ``read_with_write``) and compares each word that
+FE2 takes with a shadow copy of the program at the address last read. Each check was seen to fail once: the
+reach count on ``restart``, which makes no bank conflict, the idle edges with the gates held open, and the shadow
+compare on a copy whose program gate passes no write (``make lowpower-reach-fault lowpower-gate-fault``).
 
 Scratchpad hold registers
 -------------------------
@@ -1601,27 +1606,33 @@ Program memory without a hold register
 --------------------------------------
 
 The program memory's hold register (96 flops, their clock gates and the read select) is removed, because the gated
-macro holds FE2's word whenever FE2 is frozen. The argument rests on four facts of the design.
+macro holds FE2's word whenever FE2 is frozen. The argument rests on five facts of the design. ``fetch_valid`` is
+the fetch unit's ``fetched`` register, and cycle H is the cycle in which a program header is decoded.
 
 1. FE2's word is taken only at an edge where the core is not frozen and ``fetch_valid`` is high, and at every such
    edge the program memory is accessed (FE1 reads whenever the core is not frozen). The word that FE2 takes is
    therefore the macro output after the last access before that cycle.
 2. While the core is frozen, FE1 makes no read, except in the cycle of a restart, which reads address 0. The only
    other access is a program write.
-3. A program write comes only while the core is stopped. The program header stops the core and flushes every stage
-   one edge after it is decoded, which clears ``fetch_valid``. The first payload word follows the header, and the
-   write of a bundle comes one cycle after its second word, so every write follows that flush. The last bundle is
-   written one cycle before the restart (Corner cases), and no payload follows the last one, so no write follows a
-   restart until the next header.
+3. A program write comes only while the core is stopped. Every program header, whether the core runs or not, stops
+   the core from cycle H + 1 and clears every valid bit, ``fetch_valid`` included, at the end of H + 1. The first
+   payload word is decoded in H + 1 at the earliest, the second in H + 2, and a bundle is written in the cycle
+   after its second word, so the first write comes in H + 3, after the flush. The last bundle is written in the
+   cycle before the restart (Corner cases), and no payload follows the last one, so no write follows a restart
+   until the next header.
 4. ``fetch_valid`` is set only by a restart, whose own access reads address 0.
+5. A restart is issued only in a cycle after its pending state without a program header, so a header decoded in
+   the cycle of the last write cancels the restart, and at an edge where both a flush and a restart act, the flush
+   clears ``fetch_valid``. A program write therefore never comes while ``fetch_valid`` is high, nor in a cycle with
+   a fetch read (FE1 reads only when the core runs or restarts).
 
 After the last non-frozen access the macro output is the word read for FE2. If the core then freezes, it makes no
 access until it runs again (fact 2), unless it is stopped by a program header. In the first case the output still
 holds the word when FE2 takes it (fact 1). In the second case ``fetch_valid`` is cleared before any write (fact 3),
-and FE2 takes nothing until the restart has read address 0, after every write (facts 3 and 4). A restart that
-comes while the core is frozen for another cause reads address 0 in that cycle, and that word is held until FE2
-takes it. In every case FE2 takes the word that release 1.2 takes from the macro or from its hold register, so the
-function is unchanged. With the register gone, the fetch path loses a multiplexer level, and the wrappers of the
+and FE2 takes nothing until the restart has read address 0, after every write (facts 3, 4 and 5). The restart's
+word is held until FE2 takes it. In every case FE2 takes the word that release 1.2 takes from the macro or from
+its hold register, so the function is unchanged. The bench never decodes a header while a restart is pending (the
+probe counts none in the nine runs), so that case of fact 5 rests on the argument and on the reference model. With the register gone, the fetch path loses a multiplexer level, and the wrappers of the
 program memory keep only the macro and its gate.
 
 Budget
@@ -1640,9 +1651,11 @@ memory takes 4.84 x 12.1 / 45 = 1.30 mW and the scratchpad 1.2 x 12.1 / 45 = 0.3
 requirements' SRAM power and 0.77 mW of leakage the SRAMs take about 12.4 mW. Release 1.2 measures 28.39 mW on
 ``rate80`` (25.32 mW in its macros), with the same sign-off power check and the same parasitics, so the
 recovery should come to about 28.39 - (14.53 - 1.63) = 15.5 mW in listen mode. The limit of 20.5 mW
-adds release 1.2's whole cell power on the workload, 8.0 mW (33.37 mW less 25.37 mW in its macros), to the gated SRAMs' 12.4 mW. The cells cannot exceed
-that at a quarter of the activity, so the limit holds for a correct gate, and it fails with the program memory left
-ungated (3.5 mW more). The 10.0 mW of the requirements' SRAM power is charged whatever the activity, so it stays
+adds release 1.2's whole cell power on the workload, 8.0 mW (33.37 mW less 25.37 mW in its macros), to the gated
+SRAMs' 12.4 mW. The cells cannot exceed that at a quarter of the activity, so the limit holds for a correct gate.
+It cannot see a program memory left ungated, though: that adds 4.84 - 1.30 = 3.5 mW to the expected 15.5 mW, about
+19 mW, which passes. Neither power limit holds the program memory's gate, so the probe's edge count holds every
+gate instead (Clock gates). The 10.0 mW of the requirements' SRAM power is charged whatever the activity, so it stays
 in every figure.
 
 Timing and layout
@@ -1651,8 +1664,12 @@ Timing and layout
 A gate's enable is set up to the gate's own clock pin, which the tree reaches a gate delay before the macro pin.
 The scratchpad enable (bank select from the scalar operand through the conflict logic) is the path that missed by
 110 ps in the first synthesis of release 1.1, so the six enable paths are read at placement and after global route
-(``scripts/gate_paths.tcl``). Hold on an enable is easier than on ``ce_in``, because the gate's clock pin is reached
-earlier.
+(``scripts/gate_paths.tcl``), and each must keep positive setup slack there before routing goes on. The enable
+loses, against the macro's ``ce_in``, the gate's delay from its clock pin to the macro pin and the latch's setup.
+After global route the scratchpad enables kept 274 to 287 ps at SS against 356 to 380 ps on their ``ce_in``, and the
+program memory's 391 ps against 478 ps, so the gate costs 78 to 94 ps of a path that has three times that to
+spare. Had an enable missed, the bank select would have been computed a stage earlier from the decode register.
+Hold on an enable is easier than on ``ce_in``, because the gate's clock pin is reached earlier.
 
 The clock tree is built as in release 1.1 (Clock tree), with the macro gates in place of the SRAM clock buffers.
 Each gate stands 3 um off its macro's clock pin, on the pin's edge, drives only that pin, and is fed from the
@@ -1665,8 +1682,9 @@ Size
 ----
 
 Without the program memory's hold register, the recovery's scan netlist takes 5,241.1 um2 of cells, 6.8 um2 more
-than release 1.1's own scan netlist, so it starts at 54.3% of the 14,259.5 um2 free of the keep-out, within 1.5
-points of release 1.1's 54%. The floorplan check holds it there.
+than release 1.1's own scan netlist. With the six macros' 2,498.0 um2 it starts at (5,241.1 + 2,498.0) / 14,259.5 =
+54.3% of the area free of the keep-out, within 1.5 points of release 1.1's 54%. The floorplan check holds it
+there.
 
 Power by cause
 --------------
