@@ -150,3 +150,10 @@ build = "python3 tests/faults/lef_pin_moved.py --lef build/lowpower/views/misima
 command = "make -C flow -f lowpower.mk recheck-reference-abstract"
 says = "FAIL every pin has the reference's port shapes"
 needs = ["build/lowpower/views/misima_sync.lef", "build/views/misima_sync.lef"]
+
+[[fault]]
+name = "scratchpad_gate_held_open"
+build = "sed -i 's/enable      (access)/enable      (1)/' build/lowpower/src/rtl/sram_128x64.sv"
+command = "make lowpower-reach"
+says = "idle_macro_edges, not as required"
+needs = ["build/lowpower/src/rtl/*", "build/lowpower/src/files.f", "build/lowpower/src/tb/*", "build/lowpower/src/tests/vectors/*", "scripts/gated_access_probe.sv"]
