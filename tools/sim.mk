@@ -1,7 +1,7 @@
 # Simulator commands of the testbench runs
 
 # Design tools that the build needs on the path
-DESIGN_TOOLS := gatesyn laypnr eqcheck poppy verilator openroad signoff
+DESIGN_TOOLS := gatesyn laypnr eqcheck poppy verilator openroad sby signoff
 
 POPPY ?= poppy
 VERILATOR ?= verilator
