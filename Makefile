@@ -104,7 +104,7 @@ ci-lanes2:
 	$(MAKE) -j 1 lanes2-lock lanes2-early
 
 ci-lowpower:
-	$(MAKE) -j 1 lowpower-lock lowpower-early
+	$(MAKE) -j 1 lowpower-lock lowpower-early lowpower-reach lowpower-proof lowpower-proof-fault
 
 # Whole design from a clean build to GDS, the project's own checks, the views and the whole sign-off run
 layout:
@@ -382,6 +382,37 @@ lowpower-gate-fault: lowpower-reach-list
 		> $(LOWPOWER_WRITE_FAULT)/check.log
 	grep '^reach: restart makes [1-9][0-9]* fetch_mismatch, not as required' $(LOWPOWER_WRITE_FAULT)/check.log
 
+# Proof that no program write comes while FE2 is valid, with a restart, or while the core runs, over every input
+# sequence from reset, for the patched stream parser and fetch unit
+LOWPOWER_PROOF := build/lowpower/proof
+PROOF_RTL := $(CURDIR)/build/lowpower/src/rtl
+PROOF_FILES := $(PROOF_RTL)/stream_in.sv $(PROOF_RTL)/sram_256x64.sv $(PROOF_RTL)/sram_256x32.sv \
+	$(CURDIR)/scripts/formal/clock_gate.sv $(CURDIR)/scripts/formal/program_macros.sv \
+	$(CURDIR)/scripts/formal/restart_write.sv
+
+# $(1) folder, $(2) fetch unit's source
+define proof_job
+	@mkdir -p $(1)
+	printf '%s\n' '[options]' 'mode prove' '' '[engines]' 'abc pdr' '' '[script]' \
+		'read_slang $(notdir $(PROOF_FILES) $(2)) --top restart_write_harness' 'prep -top restart_write_harness' \
+		'' '[files]' $(PROOF_FILES) $(2) > $(1)/restart_write.sby
+endef
+
+.PHONY: lowpower-proof lowpower-proof-fault
+lowpower-proof: lowpower-source
+	$(call proof_job,$(LOWPOWER_PROOF),$(PROOF_RTL)/fetch.sv)
+	cd $(LOWPOWER_PROOF) && sby -f restart_write.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	grep 'DONE (PASS' $(LOWPOWER_PROOF)/sby.log
+
+# The proof must fail on a fetch unit whose valid bit a flush does not clear
+lowpower-proof-fault: lowpower-source
+	@mkdir -p $(LOWPOWER_PROOF)/fault
+	sed 's/if (reset || core_flush) begin/if (reset) begin/' $(PROOF_RTL)/fetch.sv > $(LOWPOWER_PROOF)/fault/fetch.sv
+	! cmp -s $(PROOF_RTL)/fetch.sv $(LOWPOWER_PROOF)/fault/fetch.sv
+	$(call proof_job,$(LOWPOWER_PROOF)/fault,$(CURDIR)/$(LOWPOWER_PROOF)/fault/fetch.sv)
+	cd $(LOWPOWER_PROOF)/fault && ! sby -f restart_write.sby > sby.log 2>&1
+	grep 'DONE (FAIL' $(LOWPOWER_PROOF)/fault/sby.log
+
 lowpower-layout: lowpower-source
 	$(LOWPOWER) lowpower
 
@@ -410,7 +441,7 @@ compact-builds: compact-layout compact-views compact-drc-windows compact-foursta
 lanes2-builds: lanes2-layout lanes2-views lanes2-drc-windows lanes2-fourstate
 
 lowpower-builds: lowpower-layout lowpower-views lowpower-drc-windows lowpower-fourstate lowpower-reach \
-	lowpower-reach-fault lowpower-gate-fault
+	lowpower-reach-fault lowpower-gate-fault lowpower-proof lowpower-proof-fault
 
 signoff-builds: eco1-builds grade-builds compact-builds lanes2-builds lowpower-builds
 
