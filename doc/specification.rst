@@ -1632,7 +1632,12 @@ holds the word when FE2 takes it (fact 1). In the second case ``fetch_valid`` is
 and FE2 takes nothing until the restart has read address 0, after every write (facts 3, 4 and 5). The restart's
 word is held until FE2 takes it. In every case FE2 takes the word that release 1.2 takes from the macro or from
 its hold register, so the function is unchanged. The bench never decodes a header while a restart is pending (the
-probe counts none in the nine runs), so that case of fact 5 rests on the argument and on the reference model. With the register gone, the fetch path loses a multiplexer level, and the wrappers of the
+probe counts none in the nine runs). Facts 3 and 5 are therefore also proven for every input sequence from reset
+(``make lowpower-proof``): on the patched stream parser and fetch unit, with any other freeze cause, branch and
+reset left free, no program write comes while ``fetch_valid`` is high, together with a restart, or while the core
+runs. The proof takes every gated register as loading on every edge, which admits every behaviour of the design,
+because in its cone only the input register's entries stand behind gates and they load the free port inputs. It
+fails on a fetch unit whose valid bit a flush does not clear (``make lowpower-proof-fault``). With the register gone, the fetch path loses a multiplexer level, and the wrappers of the
 program memory keep only the macro and its gate.
 
 Budget

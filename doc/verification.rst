@@ -328,6 +328,77 @@ branches covered and 30 of 30 and 20 of 20 mutants caught. One mutant, bit 11 of
 stuck at 1, first survived; the conflicts case's last section, three V1 results fetched during a bank-conflict
 freeze, catches it.
 
+The power recovery
+==================
+
+The recovery (specification, Power recovery) has release 1.2's function with each SRAM clock gated by its access
+and without the program memory's hold register. Its source, testbench, model, vectors and cases are release 1.2's
+with the recovery's RTL patch, copied into ``build/lowpower/src`` (``make lowpower-source``). The testbench is locked
+for this job and runs unchanged. Both sign-off configurations of the recovery run the nine runs on the patched RTL
+and on its synthesized and final netlists, and ``make lowpower-sim`` and ``make lowpower-fourstate`` run them in the
+two simulators. In run 22 the nine runs passed in both simulators and in sign-off's bench, with 100% of lines
+and 98.5% of branches covered (the two branches left are those of release 1.2) and 30 of 30 and 20 of 20 mutants
+caught, none surviving.
+
+The bench cannot see a gate that opens too often, because a macro clocked while idle gives the same words, so a
+mutant that holds a gate's enable high would survive it. A probe, compiled beside the bench in the four-state
+simulator without changing it, closes that gap (``make lowpower-reach``). In each of the nine runs it counts every
+macro's clock edges against the cycles that access the macro, checks that no program write comes while FE2 is
+valid or beside a fetch read, and compares every word that FE2 takes with a shadow copy of the program at the
+address last read. It also shows that the bench reaches the two accesses that the gates must pass while the core
+is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Runs
+     - Result
+   * - Macro clock edges beyond the accesses, and accesses without an edge
+     - all nine
+     - 0 and 0 in each
+   * - Program writes while FE2 is valid, and beside a fetch read
+     - all nine
+     - 0 and 0 in each
+   * - Words taken by FE2 that differ from the shadow copy
+     - all nine
+     - 0 of 111,646 taken
+   * - A bank clocked in the frozen cycle of a bank conflict
+     - ``directed``, ``random``, ``stall``
+     - 3, 4 and 96
+   * - Program writes into a stopped core
+     - every run
+     - 5,284 in ``restart``
+   * - Program headers decoded while a restart is pending
+     - all nine
+     - 0, so that case rests on the proof below
+
+The argument that lets the program memory go without its hold register is proven for every input sequence from
+reset by ``make lowpower-proof``, on the patched stream parser and fetch unit (specification, Program memory
+without a hold register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that made it fail
+   * - Reach counts of the probe (``scripts/gated_access_probe.sv``, ``make lowpower-reach``)
+     - the bank-conflict count asked of ``restart``, which makes none (``make lowpower-reach-fault``)
+   * - Idle macro clock edges (the same probe)
+     - a copy with the scratchpad gates' enable tied high, which the bench passes: 42,872 idle edges on the
+       workload (``make lowpower-gate-fault``; also the sign-off fault ``scratchpad_gate_held_open``)
+   * - FE2's word against the shadow copy (the same probe)
+     - a copy whose program memory gate passes no write: 2 words differ in ``restart`` (``make lowpower-gate-fault``)
+   * - Proof of the program writes (``scripts/formal``, ``make lowpower-proof``)
+     - a fetch unit whose valid bit a flush does not clear: the assertion fails at step 10 (``make
+       lowpower-proof-fault``)
+   * - Enable slack report (``scripts/gate_paths.tcl``)
+     - release 1.1's placed design, whose SRAM clocks have no gate (``gate_paths_fault`` of ``flow/lowpower.mk``)
+
+The project's other checks run on the recovery's files as on the 1.0 GHz grade's, with its own thirteen planted
+faults and the probe's fault in each of its sign-off configurations. The clock check lists the six gated SRAM clock
+pins against the registers' mean at every corner, and its planted fault delays one of them behind its gate.
+
 The project's own checks
 ========================
 
