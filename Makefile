@@ -445,14 +445,19 @@ lowpower-builds: lowpower-layout lowpower-views lowpower-drc-windows lowpower-fo
 
 signoff-builds: eco1-builds grade-builds compact-builds lanes2-builds lowpower-builds
 
-signoff: signoff-builds
+# The recovery's two configurations run as soon as its build is done, beside the builds still running, so that a
+# miss shows early; the other five follow, one sign-off run at a time.
+.PHONY: signoff signoff-lowpower
+signoff-lowpower: lowpower-builds
+	signoff run signoff/misima_sync_lp.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/misima_sync_lp_listen.toml $(SIGNOFF_FLAGS)
+
+signoff: signoff-builds signoff-lowpower
 	signoff run signoff/misima_sync.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_eco1.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_1ghz.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_compact.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/misima_sync_lanes2.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/misima_sync_lp.toml $(SIGNOFF_FLAGS)
-	signoff run signoff/misima_sync_lp_listen.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/sim
