@@ -397,7 +397,10 @@ without a hold register).
 
 The project's other checks run on the recovery's files as on the 1.0 GHz grade's, with its own thirteen planted
 faults and the probe's fault in each of its sign-off configurations. The clock check lists the six gated SRAM clock
-pins against the registers' mean at every corner, and its planted fault delays one of them behind its gate.
+pins against the registers' mean at every corner. Its planted fault puts the kit's smallest delay cell between one
+gate and its macro pin, which moves the pin 201.7 ps from the mean at SS. The buffer that the other layouts' fault
+puts there moved it only 33.4 ps, within the 40 ps limit, because the gate then drives the buffer alone and gets
+faster, so the check passed it, as it should, and sign-off's first run of the recovery failed the fault.
 
 The project's own checks
 ========================

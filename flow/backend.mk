@@ -203,10 +203,11 @@ recheck-reset-xcheck: | $(SIM)/cells.v
 # database, so run it only on a copy of the build.
 # The SRAM whose clock the fault delays
 FAULT_SRAM ?= u_scratchpad.u_bank1_high.u_macro
+FAULT_CLOCK_MASTER ?= BUFx2_ASAP7_75t_R
 
 fault-sram-clock: | $(LIBS_SS) $(LIBS_MACRO)
 	@$(call present,$(BUILD)/$(FINAL).odb)
-	FAULT_SRAM=$(FAULT_SRAM) STAGE=$(FINAL) $(call layout_script,$(ROOT)/tests/faults/late_sram_clock.tcl,fault_sram_clock)
+	FAULT_SRAM=$(FAULT_SRAM) FAULT_CLOCK_MASTER=$(FAULT_CLOCK_MASTER) STAGE=$(FINAL) $(call layout_script,$(ROOT)/tests/faults/late_sram_clock.tcl,fault_sram_clock)
 
 # OpenROAD's router check of the final DEF in tiles, with what the GDS holds at each marker (run 10)
 router_drc: $(BUILD)/$(FINAL).odb $(BUILD)/misima_sync.gds $(SCRIPTS)/router_drc.tcl $(SCRIPTS)/router_drc_summary.py

@@ -20,6 +20,11 @@ ABSTRACT_REFERENCE := $(ROOT)/build/views/misima_sync.lef
 # design's figure
 VIEW_GUARD := 1
 
+# The skew check's planted fault: behind a clock gate, a buffer in front of the SRAM pin adds only 33.4 ps at SS,
+# since the gate then drives the buffer alone, which stays within the 40 ps limit; the smallest delay cell adds
+# about 200 ps
+FAULT_CLOCK_MASTER := HB1xp67_ASAP7_75t_R
+
 # The period check's fault reads the constraints against the limits of the 1.0 GHz grade, whose period differs
 PERIOD_FAULT_LIMITS := $(ROOT)/signoff/misima_sync_1ghz.limits.toml
 

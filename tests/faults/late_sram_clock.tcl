@@ -8,7 +8,12 @@ source $::env(FLOW)/route_repair.tcl
 set block [ord::get_db_block]
 
 set macro_name $::env(FAULT_SRAM)
-set extra_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# The cell put in front of the pin: a buffer by default, a delay cell where the pin's own driver is a clock gate,
+# whose delay falls by about as much as the buffer adds once it drives the buffer alone
+set extra_master [[ord::get_db] findMaster $::env(FAULT_CLOCK_MASTER)]
+if {$extra_master eq "NULL"} {
+    error "fault: no master $::env(FAULT_CLOCK_MASTER)"
+}
 
 # Find the SRAM's clock pin and its buffer
 set macro [$block findInst $macro_name]
