@@ -5,8 +5,8 @@ Misima-SYNC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second
 review of the plan followed. Each finding below gives the failing case, its severity, the change made (or the
 reason for none) and the testbench run or flow step that covers it. Runs are named as the testbench selects them
-(``+test=NAME``). A finding whose cover has not passed yet is listed under open items in the README and in
-``signoff/pending``.
+(``+test=NAME``). A finding whose cover has not passed yet is listed under open items in Releases and open
+items and in ``signoff/pending``.
 
 Findings of the first review
 ============================
@@ -80,7 +80,7 @@ Findings of the first review
      - The locked cell limit of 100,000 is twice the requirement's size.
      - serious
      - No change. The limit is a ceiling, and the requirement of about 50,000 placed cells is held by the
-       project's own count in the README's table of targets.
+       project's own count in Releases and open items, Figures by configuration.
      - the synthesis record with the cell counts at 4 and 8 lanes
    * - R10
      - The lane rule can choose 2 lanes (90 MS/s) or 8 (no memory plan).
@@ -243,7 +243,7 @@ and what became of them follow.
      - moderate
      - The spare check takes the list of taken spares, checks them as taken and every other spare as before,
        and the hand-off spare list marks them. The reach check still counts the taken spares, so its figure is
-       that of release 1.1's plan (listed in the README).
+       that of release 1.1's plan (listed in Releases and open items, Spare reach).
      - ``scripts/check_spares.py --taken``, with faults
    * - E5
      - The held register keeps the spare's name, not the RTL's ``trigger_held``, so the register match may need
@@ -604,7 +604,7 @@ study and the release run.
      - serious
      - The model takes its depth from the lane count; the specification gives 4 KB and log2(1024 / ``LANES``)
        address bits at every lane count and says that two lanes are built only with the derivative's patch. Eight
-       lanes are not built, and ``rtl/`` at eight lanes stays open in the README.
+       lanes are not built, and ``rtl/`` at eight lanes stays open (Releases and open items, Lane counts).
      - the model's self-test (depth 512, 256 and 128, the wrap at 512); ``make vectors-check`` (four-lane vectors
        unchanged); the derivative's bench and equivalence checks in sign-off
    * - D3
@@ -660,8 +660,8 @@ study and the release run.
      - serious
      - Partly taken: the specification says two lanes are built only with the derivative's patch and that eight
        lanes are neither built nor simulated. An elaboration stop in ``rtl/`` was not added, since any edit there
-       can move the four-lane netlists; the README lists it open.
-     - ``make vectors-check`` and the four-lane builds byte-identical in run 21; open item in the README
+       can move the four-lane netlists; it stays open (Releases and open items, Lane counts).
+     - ``make vectors-check`` and the four-lane builds byte-identical in run 21; open item in Releases and open items
    * - L4
      - The limits hold only the area, so another outline or ratio would pass them.
      - minor
