@@ -71,15 +71,21 @@ $(RTL_LIST): $(LOWPOWER_SOURCE)/design.json
 # Stages that source another script of the folder
 $(BUILD)/11_route_detail.odb $(BUILD)/12_eco.odb: $(FLOW)/route_repair.tcl
 
-# Setup slack of the six SRAM clock gates' enables and of the SRAM inputs, at placement and after global route
-.PHONY: gate_paths
+# Setup slack of the six SRAM clock gates' enables and of the SRAM inputs, at placement and after global route; and
+# on the final design with its extracted parasitics, for the run record (gate_paths_final)
+.PHONY: gate_paths gate_paths_final
 gate_paths: $(REPORTS)/gate_paths_placed.txt $(REPORTS)/gate_paths_routed.txt
+
+gate_paths_final: $(REPORTS)/gate_paths_final.txt
 
 $(REPORTS)/gate_paths_placed.txt: $(BUILD)/7_detail.odb $(SCRIPTS)/gate_paths.tcl
 	STAGE=7_detail REPORT=$@ $(call layout_script,$(SCRIPTS)/gate_paths.tcl,gate_paths_placed)
 
 $(REPORTS)/gate_paths_routed.txt: $(BUILD)/10_route_global.odb $(SCRIPTS)/gate_paths.tcl
 	STAGE=10_route_global REPORT=$@ $(call layout_script,$(SCRIPTS)/gate_paths.tcl,gate_paths_routed)
+
+$(REPORTS)/gate_paths_final.txt: $(BUILD)/$(FINAL).odb $(SCRIPTS)/gate_paths.tcl
+	STAGE=$(FINAL) REPORT=$@ $(call layout_script,$(SCRIPTS)/gate_paths.tcl,gate_paths_final)
 
 # The enable report must stop on release 1.1's placed design, whose SRAM clocks have no gate
 .PHONY: gate_paths_fault

@@ -1,4 +1,5 @@
-# Setup and hold slack into each SRAM clock gate's enable and each SRAM's chip enable, at placement or global route
+# Setup and hold slack into each SRAM clock gate's enable and each SRAM's chip enable, at placement, at global route,
+# or on the final design with its extracted parasitics of each corner
 
 set corners {ss ff}
 source $::env(FLOW)/load.tcl
@@ -10,10 +11,17 @@ if {$routed} {
 }
 read_constraints $::env(SDC_FUNC)
 set_wire_values
-if {$routed} {
+set extracted [expr {[file exists $build/${stage}_ss.spef] && [file exists $build/${stage}_ff.spef]}]
+if {$extracted} {
+    read_spef -corner ss $build/${stage}_ss.spef
+    read_spef -corner ff $build/${stage}_ff.spef
+    set parasitics "extracted"
+} elseif {$routed} {
     estimate_parasitics -global_routing
+    set parasitics "global-route"
 } else {
     estimate_parasitics -placement
+    set parasitics "placement"
 }
 
 # Worst slack of the paths that end on one pin, in ps
@@ -55,7 +63,7 @@ if {$gates != 6} {
 
 file mkdir [file dirname $::env(REPORT)]
 set report [open $::env(REPORT) w]
-puts $report "gate_paths at $stage: setup at SS, hold at FF, in ps ([expr {$routed ? {global-route} : {placement}}] parasitics)"
+puts $report "gate_paths at $stage: setup at SS, hold at FF, in ps ($parasitics parasitics)"
 foreach line $lines {
     puts $report $line
 }
