@@ -4,7 +4,7 @@ Misima-SYNC integration notes
 
 ``misima_sync`` is the packet-detection and coarse-timing processor of one receive chain of the modem. It is
 hardened as one flat ASAP7 macro that runs at 900 MHz at the SS corner, or at 1.0 GHz in its faster grade (Speed
-grades). It takes samples and configuration packets on a 64-bit stream on its west edge, and sends detection reports
+grades), and in a power recovery whose SRAM clocks stop while idle (Low-power site). It takes samples and configuration packets on a 64-bit stream on its west edge, and sends detection reports
 and a start-of-packet trigger on its east edge. The chip has two copies, one for each receive chain, and they share
 nothing. Each copy has its own clock, reset, streams, scan ports, supply straps and monitor keep-out, so you can
 clock, reset and test each one alone.
@@ -829,7 +829,7 @@ What differs for the chip against release 1.2:
      - signals on M2 to M7, the M8 and M9 grid, M1 to M7 free over the keep-out
      - the same
    * - Spare cells
-     - 826 in 59 clusters
+     - 840 in 60 clusters, four taken by engineering change 1
      - 714 in 51 clusters
 
 The block's timing views, constraints and abstract differ from release 1.2's in every figure that follows from the
@@ -907,7 +907,7 @@ What differs for the chip against release 1.2 and the compact outline:
      - 218.6 ps, 22.5 ps
      - 209.1 ps, 19.4 ps
    * - Spare cells
-     - 826 in 59 clusters
+     - 840 in 60 clusters, four taken by engineering change 1
      - 714 in 51 clusters
      - 490 in 35 clusters
 
@@ -919,6 +919,68 @@ mod 2. Do not load the four-lane detector here: its delay line and taps are coun
 detector's window is the same 1,024 samples, and its taps are 8 and 16 vectors back. The
 block's views, constraints and abstract follow from its own layout, so take its set whole. The chip's grid joins the
 29 M9 straps; the rails are fed at their north and south ends, 77.76 um apart.
+
+Low-power site
+==============
+
+The power recovery (specification, Power recovery) is release 1.2's function with each SRAM macro's clock gated by
+its own access, laid out anew at 900 MHz on release 1.1's outline, pins and abstract. It drops into release 1.2's
+site: the outline, the pins with their order, layers and shapes, the monitor keep-out and the M9 straps are release
+1.1's, and its abstract is checked against release 1.1's as the 1.0 GHz grade's is. Its port budgets, modes,
+constraints and reset are release 1.2's, and ``rpt_trigger`` is high for two cycles after each ``trig``. Its
+hand-off set is in ``build/lowpower/views``; every other section of these notes holds for it with that set in place
+of release 1.2's. Take its set whole: its tree, views, chains and spare list are its own. The figures are from run
+22 at commit ``6e591d7``.
+
+What differs for the chip against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Power recovery
+   * - SRAM clocks
+     - every macro clocked on every edge of ``clk``
+     - each macro clocked only in the cycles that access it, through its own clock gate; stopped while idle. In
+       scan shift (``scan_en`` high) every gate passes the clock, as in release 1.2
+   * - Power at TT on the workload
+     - 33.4 mW, 25.4 mW of it in the SRAMs
+     - 24.7 mW, 16.9 mW of it in the SRAMs
+   * - Power at TT in listen mode (``rate80``)
+     - 28.4 mW, 25.3 mW of it in the SRAMs
+     - 15.4 mW, 12.5 mW of it in the SRAMs
+   * - Static IR drop at TT on the workload, ``VDD`` and ``VSS``
+     - 1.62% and 1.24%
+     - 1.19% and 1.19% (8.4 and 8.3 mV of 700 mV)
+   * - Cell leakage at TT after the recovery, Liberty states' average (timer)
+     - 12.10 uW (9.50 uW)
+     - 11.19 uW (8.78 uW); 14.33 uW before it
+   * - Vt mix of the cells (RVT, LVT, SLVT)
+     - 91.5%, 8.5%, 0% of 47,259
+     - 91.5%, 8.5%, 0% of 48,052
+   * - Clock tree at SS: mean insertion, skew
+     - 229.4 ps, 29.7 ps
+     - 219.8 ps, 29.4 ps; the six gated SRAM clock pins from -8.9 to +4.0 ps of the mean
+   * - Scan chains
+     - 706, 706 and six of 705 flops; chains 0 and 1 upright
+     - eight of 693 flops, each inverting
+   * - Spare cells
+     - 840 in 60 clusters, four of them taken by engineering change 1
+     - 868 in 62 clusters, none taken
+
+The SRAM power in these figures includes the 10.0 mW that the requirements give for the macros (``[power]`` of the
+sign-off limits), which no gate removes, so the chip sees the change only in the macros' clock power, 2.42 mW a
+macro whose clock runs. The SRAM macros' 773.4 uW of leakage is the same in both. In listen mode the core is
+frozen for samples about three cycles in four, and its macros stay unclocked then; the block's power follows the
+kernel's access rate, not ``clk``.
+
+The clock gates change nothing at the port. A gated macro holds its last output on idle cycles, and the
+scratchpad's hold registers still cover a bank conflict, so every read that the core takes is release 1.2's. The
+program memory has no hold register: the specification's case analysis, proven from reset by the project's formal
+check, shows that no program write meets a valid fetch word. The test program must take the recovery's chain
+lengths and polarity from its own hand-off set. Its SRAM clock pins are driven by clock gates inside the block, so
+a chip-level clock check that lists the macros' clock pins as tree sinks sees them behind a gate.
 
 Estimates
 =========
