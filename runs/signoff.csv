@@ -89,3 +89,39 @@ misima_sync_lanes2,synth_cells,22532
 misima_sync_lanes2,throughput_msps,149.022
 misima_sync_lanes2,timed_endpoints,15180
 misima_sync_lanes2,wire_length_um,169897
+misima_sync_lp,bench_conflict_freezes,0
+misima_sync_lp,bench_cycles_per_vector,12.1
+misima_sync_lp,bench_lanes,4
+misima_sync_lp,bench_steady_end_ns,13084.2
+misima_sync_lp,bench_steady_start_ns,1036.6
+misima_sync_lp,cell_area_um2,5905.88
+misima_sync_lp,core_area_um2,15459.5
+misima_sync_lp,die_area_um2,15459.5
+misima_sync_lp,excepted_endpoints,0
+misima_sync_lp,exceptions,2
+misima_sync_lp,hold_slack_ns,0.014746
+misima_sync_lp,period_ns,1.111
+misima_sync_lp,power_mw,24.7099
+misima_sync_lp,setup_slack_ns,0.005074
+misima_sync_lp,synth_cells,40543
+misima_sync_lp,throughput_msps,297.55
+misima_sync_lp,timed_endpoints,23302
+misima_sync_lp,wire_length_um,331909
+misima_sync_lp_listen,bench_conflict_freezes,0
+misima_sync_lp_listen,bench_cycles_per_vector,12.1
+misima_sync_lp_listen,bench_lanes,4
+misima_sync_lp_listen,bench_steady_end_ns,13084.2
+misima_sync_lp_listen,bench_steady_start_ns,1036.6
+misima_sync_lp_listen,cell_area_um2,5905.88
+misima_sync_lp_listen,core_area_um2,15459.5
+misima_sync_lp_listen,die_area_um2,15459.5
+misima_sync_lp_listen,excepted_endpoints,0
+misima_sync_lp_listen,exceptions,2
+misima_sync_lp_listen,hold_slack_ns,0.014746
+misima_sync_lp_listen,period_ns,1.111
+misima_sync_lp_listen,power_mw,15.4066
+misima_sync_lp_listen,setup_slack_ns,0.005074
+misima_sync_lp_listen,synth_cells,40543
+misima_sync_lp_listen,throughput_msps,297.55
+misima_sync_lp_listen,timed_endpoints,23302
+misima_sync_lp_listen,wire_length_um,331909
