@@ -278,14 +278,14 @@ Release 1.1's own figures are in the run records. A row that names another sourc
      - ``SIGNOFF PASS`` for release 1.2 (30 checks passed, 4 not applicable) and for release 1.1 (29 passed, 5 not
        applicable) in one ``make signoff``; the ``--release``
        runs: ``SIGNOFF PASS``, 31 and 30 passed, the record check 20 of 20 in each (run 17); again ``SIGNOFF
-       PASS`` with ``--release`` in runs 19 and 21, 31 and 30 passed
+       PASS`` with ``--release`` in runs 19, 21 and 22, 31 and 30 passed
      - ``SIGNOFF PASS`` (29 passed, 5 not applicable) in the same ``make signoff``; the ``--release`` run:
-       ``SIGNOFF PASS``, 30 passed, the record check 20 of 20 (run 17); again in runs 19 and 21
+       ``SIGNOFF PASS``, 30 passed, the record check 20 of 20 (run 17); again in runs 19, 21 and 22
      - ``SIGNOFF PASS`` with ``--release`` in run 19 (30 passed, 4 not applicable), faults 13 of 13, the
-       record check 20 of 20; again in run 21
+       record check 20 of 20; again in runs 21 and 22
      - ``SIGNOFF PASS`` in the ``--record`` run and with ``--release`` in run 21 (30 passed, 4 not
-       applicable), faults 14 of 14, the record check 20 of 20
-     - runs 17, 19, 21
+       applicable), faults 14 of 14, the record check 20 of 20; again in run 22
+     - runs 17, 19, 21, 22
    * - Metal-only change
      - no cell added, removed, moved or resized; the rerouted nets that the plan derives (ten)
      - 0 cells added, removed, moved or resized; ports, pins, outline, placement, base layers and clock tree equal
@@ -595,7 +595,7 @@ Release 1.6 and the power recovery
   gate beside its macro's pin, the enable slack at placement, global route and on the final design, its build in
   ``build/lowpower``, its hand-off set, its two sign-off configurations with 14 planted faults each, and the
   Low-power site section of the integration notes. One clean ``make signoff`` rebuilt all seven configurations and
-  signed off each, and ``--release`` passed on both of the recovery's configurations (run 22).
+  signed off each, and ``--release`` passed on each (run 22).
 
 Open items
 ==========

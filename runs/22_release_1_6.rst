@@ -71,7 +71,7 @@ Sign-off
 The ``--record`` run gave ``SIGNOFF PASS`` on all seven configurations: the recovery on the workload and in listen
 mode 29 passed each, release 1.1 29, release 1.2 30, the grade 29, the compact outline 29 and the derivative 29,
 with 4 or 5 not applicable and the record check not applicable. The ``--release`` runs followed on the same build,
-one after another.
+one after another, and all seven gave ``SIGNOFF PASS`` with the record check 20 of 20.
 
 The recovery on the workload, ``signoff run signoff/misima_sync_lp.toml --release`` (14:26 to 14:43)::
 
@@ -110,8 +110,18 @@ power and IR are taken on the ``rate80`` run::
 
 Its power goal: ``power_mw | 15.407 (at most 20.5)``.
 
-The ``--release`` runs of the other five configurations follow on the same build, one after another, from 15:00;
-their verdicts are added here as each ends.
+The ``--release`` runs of the other five configurations followed on the same build, one after another (15:00 to
+16:24), and each gave ``SIGNOFF PASS`` with its record check 20 of 20::
+
+  SIGNOFF PASS misima_sync: 30 passed; not applicable: frozen, antenna, rebuilt, levels          (faults 13 of 13)
+  SIGNOFF PASS misima_sync_eco1: 31 passed; not applicable: antenna, rebuilt, levels            (faults 5 of 5)
+  SIGNOFF PASS misima_sync_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels     (faults 13 of 13)
+  SIGNOFF PASS misima_sync_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels  (faults 13 of 13)
+  SIGNOFF PASS misima_sync_lanes2: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (faults 14 of 14)
+
+Continuous integration (``.ci/run`` with an empty home on a clean clone at ``926da17``) passed in 8 min 44 s,
+with the recovery's lock checks, early run on its placed design, gated-clock probe and proof beside the other
+jobs.
 
 Power before and after
 ======================

@@ -22,4 +22,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 19_release_1_4,2026-12-23,906b15e,sign-off and release,0.005,0.000,0.0136,0,0,5916,"release 1.4 from one clean make -j 4 signoff SIGNOFF_FLAGS=--release (84 min 57 s): releases 1.1 (30 passed), 1.2 (31 passed) and 1.3 (30 passed) and the compact outline (30 passed, faults 13 of 13, record 20 of 20) all SIGNOFF PASS; releases 1.1 to 1.3 final DEFs and GDS equal to run 17; compact 136.08 x 90.72 um (12,345.2 um2), setup +5.2 ps SS, hold +13.6 ps FF, 33.2 mW, IR 1.47%, RVT 90.1%; figures of the compact outline"
 20_lanes2_study,2026-12-23,f714ad1,global route and trial detailed route,0.0614,0.000,-0.0007,0,0,5745,"outline study of the two-lane derivative at release 1.1's reserves: 119.88 x 79.92 unflipped (overflow 1 then 0, trial route clean), 116.64 x 77.76 unflipped (0 then 0, trial route clean) and flipped (0 then 1), 113.40 x 75.60 flipped (1 then 1; 0 then 1 aimed at 80%; not taken); taken 116.64 x 77.76 flipped with the placer aimed at 80%: overflow 0 and 0, placed setup +61.4 ps, trial route 0 violations, routed setup +54.3 ps; figures of the outline taken, area is placed cells and macros"
 21_release_1_5,2026-12-23,cf165b6,sign-off and release,0.005,0.000,0.0141,0,0,5918,"release 1.5 from one clean make -j 5 signoff SIGNOFF_FLAGS=--record (96 min 5 s): all five configurations SIGNOFF PASS; releases 1.1 to 1.4 final DEFs and GDS equal to run 19; the derivative 116.64 x 77.76 um (9,069.9 um2), setup +5.0 ps SS, hold +14.1 ps FF, 24.2 mW, IR 1.30%, RVT 94.2%, 12.08 cycles a vector and 149.0 MS/s; --release SIGNOFF PASS on all five on the same build, the derivative 30 passed, faults 14 of 14, record 20 of 20; figures of the derivative, area is cells and macros at sign-off"
-22_release_1_6,2026-12-23,6e591d7,sign-off and release,0.005,0.000,0.0147,0,0,5906,"release 1.6 from one clean make -j 6 signoff SIGNOFF_FLAGS=--record (2 h 1 min 39 s): all seven configurations SIGNOFF PASS; releases 1.1 to 1.5 final DEFs and GDS equal to run 21; the power recovery on release 1.1's outline and abstract, setup +5.1 ps SS, hold +14.7 ps FF, 24.71 mW on the workload and 15.41 mW on rate80 (release 1.2 33.37 and 28.39), IR 1.19%, RVT 91.5%, clock gate enables +157.2 ps or more; --release SIGNOFF PASS on the recovery's two configurations, 30 passed each, faults 14 of 14, record 20 of 20; figures of the recovery, area is cells at sign-off"
+22_release_1_6,2026-12-23,6e591d7,sign-off and release,0.005,0.000,0.0147,0,0,5906,"release 1.6 from one clean make -j 6 signoff SIGNOFF_FLAGS=--record (2 h 1 min 39 s): all seven configurations SIGNOFF PASS; releases 1.1 to 1.5 final DEFs and GDS equal to run 21; the power recovery on release 1.1's outline and abstract, setup +5.1 ps SS, hold +14.7 ps FF, 24.71 mW on the workload and 15.41 mW on rate80 (release 1.2 33.37 and 28.39), IR 1.19%, RVT 91.5%, clock gate enables +157.2 ps or more; --release SIGNOFF PASS on all seven on the same build, the recovery's two 30 passed each, faults 14 of 14, record 20 of 20; figures of the recovery, area is cells at sign-off"
