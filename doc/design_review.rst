@@ -767,8 +767,8 @@ change.
        The locked goal is not the project's to change.
      - the probe's idle and missed edge counts in all nine runs, and its fault with the gates held open
    * - R2
-     - A program header decoded in the cycle of the last write of a restarting packet puts the restart and the new
-       flush at one edge; the case analysis did not settle it.
+     - A program header decoded in the cycle after the last payload word of a restarting packet puts the restart
+       and the new flush at one edge; the case analysis did not settle it.
      - serious
      - A fifth fact: a header in that cycle cancels the pending restart, and a flush clears ``fetch_valid`` ahead
        of a restart at the same edge; the interface page gains the row. The bench never reaches the case.

@@ -356,7 +356,8 @@ In run 14 the views stay between 0.22 ps above (setup of ``scan_in[7]`` at SS) a
    * - ``rpt_trigger``
      - out
      - 500 ps
-     - a register, pulsed for one cycle one cycle after a ``trig`` bundle leaves EX
+     - a register, high for two cycles from the edge at which a ``trig`` bundle leaves EX (one cycle in release
+       1.1)
    * - ``rpt_ready``
      - in
      - 500 ps
@@ -477,10 +478,10 @@ Loading a program
 =================
 
 The block starts stopped, and everything it runs arrives in configuration packets on the input stream. A packet is
-a header word with ``in_first`` high followed by its payload, and the formats are given in the Streams section
-of the Misima-SYNC specification. Send the parameters first, then the program with its restart bit set, and then
-the samples. The program starts at address 0 in the cycle after its last bundle is written, and samples sent while
-the core is stopped are dropped.
+a header word with ``in_first`` high followed by its payload, and the formats are given in the Streams section of
+the Misima-SYNC specification. Send the parameters first, then the program with its restart bit set, and then the
+samples. The program starts at address 0 at the cycle that the Stop, flush and restart section of the specification
+gives, and samples sent while the core is stopped are dropped.
 
 The detector of the kernel guide (Misima-SYNC kernels) gives a worked sequence. It reads one parameter, the
 threshold ``p0``, once at its start. ``model/asm.py tests/cases/detector.s --packet`` writes its program packet,
@@ -639,13 +640,12 @@ Release 1.2
 
 Release 1.2 is release 1.1 with engineering change 1 (specification, Engineering change 1), made on release 1.1's
 base layers by metal and vias alone. At the port the chip sees one change: ``rpt_trigger`` is high for two cycles
-after each ``trig`` bundle leaves EX instead of one, so that a receiver that samples it at every other edge of
-``clk`` sees every trigger. Two ``trig`` bundles one or two cycles apart give one pulse of three or four cycles, and a
-reset ends a pulse at the first edge that samples ``rst_n`` low. Every pin, the outline, the abstract, the power
-grid and the port budgets are release 1.1's, and the abstract is checked equal to release 1.1's byte for byte.
-The ``rpt_trigger`` output still comes from the same register, inverter and port buffer. In run 15 its path kept
-319.9 ps of setup slack at SS and 92.6 ps of hold slack at FF against its budgets, where release 1.1 had 332.0 and
-87.4 ps, because the register's output net was routed again.
+for each ``trig`` where release 1.1 raised it for one (specification, Report stream), so that a receiver that
+samples it at every other edge of ``clk`` sees every trigger. Every pin, the outline, the abstract, the power grid
+and the port budgets are release 1.1's, and the abstract is checked equal to release 1.1's byte for byte. The
+``rpt_trigger`` output still comes from the same register, inverter and port buffer. In run 15 its path kept 319.9
+ps of setup slack at SS and 92.6 ps of hold slack at FF against its budgets, where release 1.1 had 332.0 and 87.4
+ps, because the register's output net was routed again.
 
 The change needs new masks of the metal and via layers below, and no others. The list comes from a comparison of
 release 1.1's GDS with release 1.2's, layer by layer (``scripts/compare_gds_layers.py``), in which every base layer
@@ -927,10 +927,9 @@ The power recovery (specification, Power recovery) is release 1.2's function wit
 its own access, laid out anew at 900 MHz on release 1.1's outline, pins and abstract. It drops into release 1.2's
 site: the outline, the pins with their order, layers and shapes, the monitor keep-out and the M9 straps are release
 1.1's, and its abstract is checked against release 1.1's as the 1.0 GHz grade's is. Its port budgets, modes,
-constraints and reset are release 1.2's, and ``rpt_trigger`` is high for two cycles after each ``trig``. Its
-hand-off set is in ``build/lowpower/views``; every other section of these notes holds for it with that set in place
-of release 1.2's. Take its set whole: its tree, views, chains and spare list are its own. The figures are from run
-22 at commit ``6e591d7``.
+constraints, reset and ``rpt_trigger`` are release 1.2's. Its hand-off set is in ``build/lowpower/views``; every
+other section of these notes holds for it with that set in place of release 1.2's. Take its set whole: its tree,
+views, chains and spare list are its own. The figures are from run 22 at commit ``6e591d7``.
 
 What differs for the chip against release 1.2:
 

@@ -209,7 +209,7 @@ Every place where two requests meet on one resource has the outcome below, or th
      - the core is stopped and flushed; the write proceeds; the header's restart bit decides whether it restarts
        at address 0
    * - Program header taken right behind the last word of a program packet whose restart bit is set (decoded in
-       the cycle in which that packet's last bundle is written)
+       the cycle after that packet's last payload word)
      - the restart is cancelled; the core stays stopped and the new packet is written, and its own restart bit
        decides whether the core restarts
    * - Program packet and a ``pinld`` waiting in EX
@@ -224,17 +224,11 @@ Every place where two requests meet on one resource has the outcome below, or th
    * - Sample push and ``pinld`` pop at one edge
      - both take effect; the freeze of a later ``pinld`` counts the push from the next cycle
    * - Report push and word transfer at one edge
-     - both take effect; a push into an empty path reaches ``rpt_data`` one cycle later
-   * - ``trig`` while ``rpt_ready`` is low or the report path is full
-     - the trigger is high for its two cycles regardless
-   * - ``trig`` bundles one or two cycles apart
-     - the two pulses join into one of three or four cycles
-   * - ``trig`` in a bundle frozen in EX
-     - the two cycles start one edge after the bundle leaves EX
-   * - Reset during either cycle of a trigger
-     - ``rpt_trigger`` is low from the first edge that samples ``rst_n`` low, and the pulse does not resume
-   * - Program packet while the trigger is high
-     - the trigger keeps its two cycles; a ``trig`` that the packet flushes gives none
+     - both take effect; a word pushed when no earlier word stays in the path is on ``rpt_data`` from the edge at
+       which its bundle leaves EX
+   * - ``trig`` with ``rpt_ready`` low, a full report path, another ``trig``, a freeze, a reset or a program
+       packet
+     - as the table in the specification, Report stream, gives
    * - Parameter write and ``par`` of that parameter in one cycle
      - ``par`` reads the old value
    * - Parameter write and ``par`` of another parameter

@@ -123,7 +123,7 @@ other vector read goes through the broadcast port of the file named. This includ
 slot's file and slot S1 reading a vector. Each broadcast port reads one register per bundle. When several readers
 name one file through its broadcast port, the port reads the register named by the first of them in the order
 V1 a, V1 b, V2 a, V2 b, V3 a, V3 b, S1, and every one of them receives that register. Status bit 1 is then set.
-Only fields that an operation reads count as readers.
+Only fields that an operation reads count as readers. A reserved operation reads no field.
 
 Vector slots V1 and V2
 ----------------------
@@ -324,7 +324,7 @@ and ``rt = f2``.
      - push the report word (sample index, ``rs``, ``rt``); here ``rs`` is ``f2``
    * - 27
      - ``trig``
-     - pulse ``rpt_trigger`` for one cycle
+     - raise ``rpt_trigger`` for two cycles (Report stream)
    * - 28 to 31
      - reserved
      - nothing
@@ -453,13 +453,14 @@ of that cycle, so the load reads the old word and EX2 reads it from the hold reg
 Stop, flush and restart
 -----------------------
 
-A program packet stops the core when its header is decoded. The core is frozen from the next cycle, and at the
-end of that cycle every valid bit from FE1 to EX3 and any pending branch are cleared. A bundle that has not
-finished EX by then has no effect, and a load or multiply in flight is dropped. The sample queue is emptied, so the first vector after a restart starts with the first sample that
-arrives after the stop. Completed words in the report path are kept. Register files, parameters and the scratchpad
-keep their contents. The payload is then written to the program memory. If the header's restart bit is set, the
-core fetches from address 0 after the last payload word, with the sample index cleared.
-Otherwise it stays stopped until a later program packet restarts it.
+A program packet stops the core when its header is decoded. The core is frozen from the next cycle, and at the end
+of that cycle every valid bit from FE1 to EX3 and any pending branch are cleared. A bundle that has not finished EX
+by then has no effect, and a load or multiply in flight is dropped. The sample queue is emptied, so the first
+vector after a restart starts with the first sample that arrives after the stop. Completed words in the report path
+are kept. Register files, parameters and the scratchpad keep their contents. The payload is then written to the
+program memory. If the header's restart bit is set, the core fetches from address 0 two cycles after the last
+payload word is decoded, or after the header when the length is 0, with the sample index cleared. Otherwise it
+stays stopped until a later program packet restarts it.
 
 Streams
 =======
@@ -520,10 +521,11 @@ counted only in two cases, so that a configuration packet behind them always arr
 - the queue has stayed full for 64 cycles without a ``pinld`` taking samples, which happens while the core waits on
   a full report path.
 
-The 64 cycles count edges in a row at which the core runs, the queue is full and nothing is taken from it. In the
-second case the input keeps ``in_ready`` high and discards sample words that find the queue full until the next
-``pinld`` takes samples or a program header arrives. Configuration packets are never held off except behind a
-sample word that waits. The dropped and skipped counts are updated one edge after the word is processed.
+The 64 cycles count edges in a row at which the core runs, the queue is full and nothing is taken from it. The
+first word is dropped at the edge after the 64th. In the second case the input keeps ``in_ready`` high and discards
+sample words that find the queue full until the next ``pinld`` takes samples or a program header arrives.
+Configuration packets are never held off except behind a sample word that waits. The dropped and skipped counts are
+updated one edge after the word is processed.
 
 Report stream
 -------------
@@ -1617,14 +1619,14 @@ the fetch unit's ``fetched`` register, and cycle H is the cycle in which a progr
 3. A program write comes only while the core is stopped. Every program header, whether the core runs or not, stops
    the core from cycle H + 1 and clears every valid bit, ``fetch_valid`` included, at the end of H + 1. The first
    payload word is decoded in H + 1 at the earliest, the second in H + 2, and a bundle is written in the cycle
-   after its second word, so the first write comes in H + 3, after the flush. The last bundle is written in the
-   cycle before the restart (Corner cases), and no payload follows the last one, so no write follows a restart
-   until the next header.
+   after its second word, so the first write comes in H + 3, after the flush. The last bundle is written at the
+   latest in the cycle after the last payload word is decoded, which is the cycle before the restart (Stop, flush
+   and restart), and no payload follows the last word, so no write follows a restart until the next header.
 4. ``fetch_valid`` is set only by a restart, whose own access reads address 0.
-5. A restart is issued only in a cycle after its pending state without a program header, so a header decoded in
-   the cycle of the last write cancels the restart, and at an edge where both a flush and a restart act, the flush
-   clears ``fetch_valid``. A program write therefore never comes while ``fetch_valid`` is high, nor in a cycle with
-   a fetch read (FE1 reads only when the core runs or restarts).
+5. A restart is issued only in a cycle after its pending state without a program header, so a header decoded in the
+   cycle after the last payload word cancels the restart (Corner cases), and at an edge where both a flush and a
+   restart act, the flush clears ``fetch_valid``. A program write therefore never comes while ``fetch_valid`` is
+   high, nor in a cycle with a fetch read (FE1 reads only when the core runs or restarts).
 
 After the last non-frozen access the macro output is the word read for FE2. If the core then freezes, it makes no
 access until it runs again (fact 2), unless it is stopped by a program header. In the first case the output still
@@ -1795,15 +1797,16 @@ The following rules settle cases that the sections above leave open. The referen
   counts as skipped. An unknown packet counts once, at its header, and a header that cuts a known packet counts
   once more, so an unknown header that cuts a known packet adds 2.
 - The core stops one edge after the program header is decoded. A ``pinld`` that completes at the edge that
-  decodes the header still takes its samples, and the queue is emptied after it. The restart comes in the cycle
-  after the last bundle is written. A program header decoded in the cycle right after a restart cancels it.
+  decodes the header still takes its samples, and the queue is emptied after it. A program header decoded in the
+  cycle after the last payload word, or after the header when the length is 0, cancels the restart.
 - A push into a full report path never happens, because the report freeze prevents it. ``rpt_data`` has no reset
   and is undefined until the first word, while ``rpt_valid`` is low.
 - Samples emptied from the queue by a stop are not counted as dropped.
 - ``modi`` tests ``t >= rt`` first, which matters when ``rt`` is 0 or negative.
-- The bundle in EX in the cycle in which a program header is decoded completes. Every later bundle is flushed,
-  and the valid bits are cleared at the next edge.
-- The status flags and the bank-conflict counter change only at edges where the core is not frozen. A collision
+- The bundle in EX in the cycle in which a program header is decoded completes, unless it is frozen in that cycle.
+  Every later bundle is flushed, and the valid bits are cleared at the next edge.
+- The status flags change only at edges where the core is not frozen. The bank-conflict counter counts at the end
+  of a conflict's frozen cycle, so a conflict whose bundle a program header then flushes still counts. A collision
   between a V3 result and load data sets bit 0 even when no bundle is in EX. The counter counts only while the
   core runs.
 - The sample index always grows by ``LANES``, so its low bits are 0.
